@@ -1,0 +1,366 @@
+Rhinestone-DPE specification
+============================
+
+Rhinestone-DPE is the plane-sweep multi-view depth engine of the perception
+SoC. For every tile it takes a 32x32 reference tile and a 64x64 window from
+each of four source views, sweeps up to 256 fronto-parallel planes, and
+returns for each of the 28x28 output pixels an inverse-depth index and its
+matching cost. The SoC has one instance, serving a five-camera rig. The level
+is ``rhinestone_dpe``, hardened flat on ASAP7 at 1.0 GHz with ten SRAM macros.
+
+This document fixes the behaviour that the reference model and the testbench
+check, and the structure that the RTL and the floorplan follow. Ports and
+registers are in the interface document (``doc/interface.rst``).
+
+Operation
+---------
+
+Software writes a tile's parameters over AXI4-Lite into a pending bank and
+commits them. The pixel stream brings the tile: the reference tile first, then
+the four windows. Once the windows of a tile are stored, the previous tile has
+issued its last slot and the commit flag is set, the tile starts. The plane
+stepper copies the pending bank into its working registers, which clears the
+flag, so software can write the next tile's parameters while this one runs.
+
+For each plane the block warps every reference pixel into each source window,
+interpolates the window bilinearly, and compares a 5x5 neighbourhood against
+the reference. The cost of a pixel is the sum of the two best of the four
+views' sums of absolute differences. Over the planes the block keeps, for each
+pixel, the best cost, its plane and the costs at the two neighbouring planes.
+After the last plane a parabola through these three costs refines the plane
+index to sixteenths, and the results leave on the depth stream in raster order.
+
+Arithmetic
+----------
+
+All numbers below are exact integer rules. The reference model in ``model/``
+implements them as written, and the depth stream must match it bit for bit.
+
+Homographies
+~~~~~~~~~~~~
+
+Each view ``v`` has a 3x3 homography ``H0`` and a per-plane step ``D``, nine
+signed 32-bit words each with 16 fraction bits, indexed ``h[i]`` with
+``i = 3 * row + column``. At plane ``p`` the working matrix is
+``Hp = H0 + p * D``, formed by adding ``D`` once per plane, each entry modulo
+2^32 as a signed 32-bit word.
+
+For reference pixel column ``x`` and row ``y`` of the 32x32 tile::
+
+    u = h[0] * x + h[1] * y + h[2]
+    v = h[3] * x + h[4] * y + h[5]
+    w = h[6] * x + h[7] * y + h[8]
+
+computed exactly (no wrap; 40 signed bits suffice). The stepper evaluates
+each row only at ``x = 0`` and at ``x = 32``, one past the last pixel.
+
+Projection
+~~~~~~~~~~
+
+For each row end ``e`` (0 or 32) the window coordinates in 1/1024 pixel are::
+
+    X_e = trunc(1024 * u_e / w_e)
+    Y_e = trunc(1024 * v_e / w_e)
+
+with ``trunc`` rounding toward zero. The row of view ``v`` is *valid* only if
+``w_0 > 0``, ``w_32 > 0`` and all four quotients lie in
+``-131072 <= X, Y < 131072`` (128 pixels either way). In an invalid row all 32
+pixels of that view are outside. This covers a view whose parameters were
+left at zero (``w = 0``) and points behind the camera (``w < 0``).
+
+Lane coordinates
+~~~~~~~~~~~~~~~~
+
+Column ``k`` (0 to 31) of a valid row gets::
+
+    X_k = X_0 + ((k * (X_32 - X_0)) >>> 5)
+    Y_k = Y_0 + ((k * (Y_32 - Y_0)) >>> 5)
+
+where ``>>>`` is an arithmetic shift, so the interpolation is truncated toward
+minus infinity at 1/1024 pixel. Each coordinate is then rounded to sixteenths,
+to nearest with ties up, carrying into the integer part::
+
+    R  = (X_k + 32) >>> 6          (and likewise for Y_k)
+    xi = R >>> 4,   fx = R & 15
+
+The footprint is the 2x2 pixels with top-left corner ``(xi, yi)``. It is
+*inside* if ``0 <= xi <= 62`` and ``0 <= yi <= 62``, so that ``xi + 1`` and
+``yi + 1`` are window pixels; the footprint is always 2x2, even where a weight
+is zero. Examples: ``X_k = 31`` gives ``fx = 0``, ``32`` gives ``fx = 1``,
+``511`` gives ``fx = 8``, and ``992`` to ``1023`` round up to the next integer
+with ``fx = 0``.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``A``, ``B`` the window pixels at ``(xi, yi)``, ``(xi + 1, yi)`` and
+``C``, ``D`` those at ``(xi, yi + 1)``, ``(xi + 1, yi + 1)``::
+
+    top    = (16 - fx) * A + fx * B
+    bottom = (16 - fx) * C + fx * D
+    P      = ((16 - fy) * top + fy * bottom + 128) >> 8
+
+so the weighted sum, with eight fraction bits, rounds to nearest with ties up.
+``P`` is at most 255.
+
+Cost
+~~~~
+
+For view ``v`` the absolute difference at reference pixel ``(x, y)`` is
+``d = |Ref[y][x] - P|``. The sum of absolute differences at a centre
+``(cx, cy)`` with ``2 <= cx, cy <= 29`` runs over the 5x5 neighbourhood
+``cx - 2 .. cx + 2``, ``cy - 2 .. cy + 2``. If any of those 25 pixels is
+outside for the view, its sum is the maximum, 6,375 (25 x 255). The pixel
+cost is the sum of the two smallest of the four views' sums, at most 12,750.
+Equal sums need no tie rule, since only the total is used.
+
+Sweep
+~~~~~
+
+For each centre the block keeps the best cost ``c0``, its plane ``b``, the
+cost ``cm`` at plane ``b - 1`` and the cost ``cp`` at plane ``b + 1``. At plane
+0 the best is the plane-0 cost. At a later plane ``p`` with cost ``c``:
+
+- if ``c < c0``, the best becomes ``(c, p)`` and ``cm`` becomes the cost at
+  plane ``p - 1``;
+- otherwise, if ``p = b + 1``, ``cp`` becomes ``c``.
+
+A lower cost replaces the best, so a tie keeps the lower plane.
+
+Parabola fit
+~~~~~~~~~~~~
+
+With ``N`` planes, the offset in sixteenths of a plane is zero if ``b = 0``
+or ``b = N - 1``. Otherwise, with ``den = cm - 2 * c0 + cp``, it is zero if
+``den <= 0``, and else::
+
+    offset = sign(cm - cp) * min(8, floor(8 * |cm - cp| / den))
+
+which is ``16 * (cm - cp) / (2 * den)`` truncated toward zero and clamped to
++/-8. For the consistent states that the sweep produces, ``den`` is positive
+and the clamp never acts. The output index is ``16 * b + offset``, an unsigned
+number with four fraction bits, and the output cost is ``c0``.
+
+Output
+~~~~~~
+
+Output pixel ``(i, j)``, with ``i`` and ``j`` from 0 to 27, is the centre
+``(cx, cy) = (j + 2, i + 2)``. The depth stream carries two pixels a beat in
+raster order, 14 beats a row and 392 a tile, with ``tlast`` on the last beat.
+
+Throughput
+----------
+
+``LANES`` is 8. The sequencer walks planes, then rows (32), then lane groups
+(32 / LANES = 4), then views (4). Each issue slot sends one lane group of one
+view down the pipeline, so a plane takes 32 x 4 x 4 = 512 slots. A lane group
+takes one cache read for each distinct top line ``yi`` among its inside lanes,
+and at least one, so a steep warp takes extra slots. Filling the window cache
+takes 128 slots per tile (one slot writes two lines of one view into all four
+banks). At 64 planes with near-level warps a tile takes
+64 x 512 + 128 = 32,896 slots, plus a start-up of a few tens of cycles, within
+the 522.2 cycles a plane (33,421 cycles a tile) that the throughput target
+allows. With N planes the fills cost 128 / (512 N), under 2% from 13 planes up.
+
+Clocks, resets and modes
+------------------------
+
+==============  ===============  =========  ==========  =============================
+SDC clock       port             func       shift       use
+==============  ===============  =========  ==========  =============================
+``clk``         ``clk``          1.0 ns     10 ns       datapath, streams, feature bus
+``axil_clk``    ``s_axil_aclk``  2.0 ns     10 ns       AXI4-Lite and the pending bank
+==============  ===============  =========  ==========  =============================
+
+The SoC derives ``s_axil_aclk`` from the core clock by two, and every rising
+edge of it is aligned with a rising edge of ``clk`` at the block's pins. The
+two clocks are therefore related, every path between them is a normal 1 ns
+path, and the two trees are balanced against each other. A signal that the
+core domain sends to the AXI4-Lite domain is held for two core cycles, so
+exactly one AXI4-Lite edge samples it.
+
+Each domain has an active-low reset: ``rst_n`` for the core and
+``s_axil_aresetn`` for AXI4-Lite. Each goes through ``dpe_reset_sync``: two
+flops with asynchronous assertion and synchronous release, then two plain
+flops. Only the last flop's output is used, by the logic and by the port
+handshakes, so a reset reaches both on a clock edge, two edges after the pin
+falls and four after it rises. The rest of the design uses synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. A reset must be held for
+at least four cycles of its clock. In scan mode the synchronizer is bypassed
+and the pin drives the reset directly.
+
+While a domain is in reset no port behind it accepts or offers a transfer:
+``s_axis_pix_tready`` and ``m_axis_depth_tvalid`` are low during the core
+reset, and the AXI4-Lite readies and valids are low during the AXI4-Lite
+reset.
+
+A core reset alone empties the datapath, the output FIFO and the window
+buffers' fill state, clears the commit flag and releases a held AXI4-Lite
+write, and keeps the pending parameters. After it, ``dpe_ingest`` takes the
+next pixel beat as the first beat of a new tile. The pixel source and the
+depth-stream receiver must share ``rst_n``: the source restarts at a tile's
+first beat, and the receiver drops a packet cut by the reset. Because the
+commit flag is cleared, no tile starts after a core reset until software has
+written (where needed) and committed its parameters again, so a tile never
+runs with the parameters of the tile that the reset cut.
+
+An AXI4-Lite reset alone clears the pending bank, the plane count and the
+commit flag. The tile in progress finishes with the parameters it started
+with, and the next tile waits for a new commit.
+
+The feature-bus pass-through has no reset and ignores both.
+
+The sign-off modes are ``func``, with ``scan_en`` and ``scan_mode`` held at 0,
+and ``shift``, with both at 1 and both clocks at 100 MHz. Capture runs at
+functional speed and is covered by ``func``. Scan has 16 chains, stitched by
+location: 12 on ``clk`` and 4 on ``axil_clk``, balanced in length.
+
+Tile framing
+------------
+
+A tile is 1,088 beats: 64 beats of reference (32 rows of 32 bytes, two beats a
+row), then 256 beats of window for each of views 0 to 3 (64 rows of 64 bytes,
+four beats a row). Byte ``n`` of a beat is pixel ``n`` from the left, in bits
+``8n + 7`` to ``8n``. The ingest counts beats. If ``tlast`` comes before beat
+1,087, the partial tile is dropped and the next beat starts a new tile. If
+``tlast`` is missing on beat 1,087, the tile is dropped and the ingest
+discards beats up to and including the next ``tlast``. Either case sets the
+sticky ``FRAME_ERROR`` status bit. A dropped tile produces no output and uses
+no parameters.
+
+Structure
+---------
+
+=====================  ==========================================================
+module (instance)      job
+=====================  ==========================================================
+``dpe_axil_regs``      AXI4-Lite slave, pending bank, commit flag, status
+(``u_regs``)
+``dpe_ingest``         tile framing, reference writes, staging of two window
+(``u_ingest``)         lines (1,024 bits) for each fill slot
+``dpe_sequencer``      tile start, issue slots, fill slots, extra reads, drain
+(``u_seq``)            interlock
+``dpe_plane_stepper``  working H and D, row projection with one pipelined
+(``u_stepper``)        divider, lane coordinates
+``dpe_window_cache``   four 256x256 banks, addressing, read registers
+(``u_cache``)
+``dpe_fetch``          line-parity select, byte selects, lanes
+(``u_fetch``)
+``dpe_lane``           bilinear interpolation of one lane
+``dpe_cost``           absolute differences, difference rows, column sums,
+(``u_cost``)           5x5 sums, best two of four, reference buffer
+``dpe_sweep``          sweep state, parabola fit, drain
+(``u_sweep``)
+``dpe_depth_out``      output FIFO and stream
+(``u_out``)
+``dpe_feature_pipe``   two-stage pass-through
+(``u_feature``)
+=====================  ==========================================================
+
+Memories
+~~~~~~~~
+
+=====================  ======================  ==========================================
+instance               macro                   word and address
+=====================  ======================  ==========================================
+``u_bank0`` to         fakeram7_256x256        bank ``{word, line parity}``, word 32
+``u_bank3``                                    pixels; address ``{buffer, view, line/2}``
+``u_ref``              fakeram_256x64          8 pixels; ``{buffer, row, column/8}``
+``u_diffrows``         fakeregfile_128x64      8 differences; ``{row mod 8, view, group}``
+``u_state0`` to        fakeram7_64x256         4 pixels of sweep state; see Sweep state
+``u_state3``
+=====================  ======================  ==========================================
+
+The window of view ``v`` for tile buffer ``t`` holds line ``L`` in banks
+``2 * (x / 32) + (L mod 2)`` at address ``{t, v, L / 2}``, with pixel ``x`` in
+bits ``8 (x mod 32) + 7`` to ``8 (x mod 32)``. The window cache and the
+reference buffer are double-buffered, and tiles alternate between buffers 0
+and 1 from reset.
+
+The project models all four macro types itself (``models/``) with plain
+overwrite and the LEFs' ports, because the kit's models OR new data into old
+words, are empty, or have the wrong ports. A read returns the word stored
+before a write in the same cycle.
+
+Slot pipeline
+~~~~~~~~~~~~~
+
+Nothing stalls inside the pipeline. Every stall is taken at issue, and the
+fetch path has a fixed latency of six cycles from the lane coordinate
+register to the interpolated pixel, one under the limit of seven.
+
+=====  ==================  =======================================================
+cycle  unit                work
+=====  ==================  =======================================================
+0      stepper, sequencer  lane coordinate register (rounded coordinates and
+                           inside flags of one lane group and view); the
+                           sequencer picks the slot's top line ``L`` and lanes
+1      cache, fetch        bank addresses registered at the macro inputs; lane
+                           coordinates and slot tags registered
+2      cache               macro read, data registered beside the macro pins
+3      fetch               transport to the centre, line-parity select
+4      fetch               coarse 8:1 select of nine bytes by ``xi[5:3]``, both
+                           lines
+5      lane                fine 8:1 select by ``xi[2:0]``, horizontal products
+6      lane                vertical interpolation and rounding, pixel registered
+7+     cost                gather, differences, column sums, 5x5 sums, best two
+       sweep               state read, update, fit, write, drain
+=====  ==================  =======================================================
+
+A read for top line ``L`` addresses the even banks at ``(L + 1) / 2`` and the
+odd banks at ``L / 2``, so it returns lines ``L`` and ``L + 1`` across all 64
+columns. Each lane takes its 2x2 pixels from the read whose ``L`` equals its
+own ``yi``. The cost unit gathers the lanes of a group's reads and updates
+once for each (row, group, view). From issue to the sweep update is under 64
+cycles.
+
+A fill slot replaces an issue slot. It writes the staged lines ``2k`` and
+``2k + 1`` of one view into all four banks at address ``{t, v, k}``. The ingest
+keeps the staging register unchanged for two cycles after the grant, because
+the macros take the write data straight from it.
+
+Difference rows and column sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight differences of a (row, group, view) go as one 64-bit word to the
+difference rows at ``{y mod 8, v, g}``, and the word of row ``y - 5`` is read
+in the same cycle. Column sums (4 views x 32 columns x 11 bits, in flops) move
+by new minus old. At row 0 of every plane they are loaded with the new row,
+and rows 1 to 4 add without subtracting, so no stale or unwritten word is ever
+used, after a reset or a tile change alike. The outside flags keep a five-row
+history in flops, cleared the same way. After group ``g`` of view ``v`` at row
+``y >= 4``, the 5x5 sums of centre row ``y - 2`` and centre columns
+``8g - 2`` to ``8g + 5`` (those from 2 up) are complete, and after view 3 the
+cost unit passes their eight pixel costs to the sweep.
+
+Sweep state
+~~~~~~~~~~~
+
+Each centre has 64 bits: best cost (14), best plane (8), ``cm`` (14), ``cp``
+(14) and the cost at the latest plane (14). Centre ``(cx, cy)`` is stored at
+state row ``cy + 2`` and state column ``s = cx + 2``, so the eight costs of one
+update are state columns ``8g`` to ``8g + 7``, two words of four. Lane group
+``g`` uses macro pair ``g mod 2`` (``u_state0``/``u_state1`` or
+``u_state2``/``u_state3``), the low word in the pair's first macro, at address
+``{state row, g / 2}``. Consecutive groups use different pairs, so a
+read-modify-write never waits for its own pair.
+
+At the last plane the sweep writes ``{cost, index}`` back in place, and the
+drain reads finished rows, seven words each, into the output FIFO in free
+macro cycles. The sequencer does not issue a row of a tile's first plane that
+the drain of the previous tile has not yet read.
+
+Plane stepper
+~~~~~~~~~~~~~
+
+The stepper keeps H and D for each view and adds D once per plane. For each
+row it forms ``(u, v, w)`` at both ends by adding H's second column, and runs
+four divisions per view through one pipelined divider, one launch a cycle,
+sixteen a row. Quotients go into a queue of three row sets of end points.
+The divisions of a row are launched only when a set is free, so a row that
+takes extra reads holds back the divider instead of overwriting a set in use.
+With near-level warps a row takes 16 slots and the divider launches 16
+divisions, so the queue stays full.
+
+Design review and the issues found since are listed in
+``doc/design_review.rst``.
