@@ -119,7 +119,8 @@ Sweep
 
 For each centre the block keeps the best cost ``c0``, its plane ``b``, the
 cost ``cm`` at plane ``b - 1`` and the cost ``cp`` at plane ``b + 1``. At plane
-0 the best is the plane-0 cost. At a later plane ``p`` with cost ``c``:
+0 every field takes the plane-0 cost and ``b`` is 0. At a later plane ``p``
+with cost ``c``:
 
 - if ``c < c0``, the best becomes ``(c, p)`` and ``cm`` becomes the cost at
   plane ``p - 1``;
@@ -137,8 +138,10 @@ or ``b = N - 1``. Otherwise, with ``den = cm - 2 * c0 + cp``, it is zero if
     offset = sign(cm - cp) * min(8, floor(8 * |cm - cp| / den))
 
 which is ``16 * (cm - cp) / (2 * den)`` truncated toward zero and clamped to
-+/-8. For the consistent states that the sweep produces, ``den`` is positive
-and the clamp never acts. The output index is ``16 * b + offset``, an unsigned
++/-8. For the states that the sweep produces, ``den`` is positive whenever
+``0 < b < N - 1`` and the clamp never acts. Because ties keep the lower plane,
+``cm`` is always above ``c0``, so the offset runs from -7 to +8, and +8
+occurs whenever plane ``b + 1`` ties the best. The output index is ``16 * b + offset``, an unsigned
 number with four fraction bits, and the output cost is ``c0``.
 
 Output
