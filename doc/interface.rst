@@ -90,10 +90,13 @@ pass-through, and it runs in every mode.
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. A write is accepted (AW and
-W together) and answered on B once it has taken effect. Reads are answered on
-R one or more cycles after AR. All responses are OKAY. Unmapped addresses read
-as zero and ignore writes. Byte strobes apply to every writable register.
+The slave takes one write and one read at a time. ``AWREADY`` and ``WREADY``
+rise together for one cycle once both ``AWVALID`` and ``WVALID`` are high, and
+the write is answered on B once it has taken effect. ``ARREADY`` is high while
+no read is in progress, and R follows one or more cycles after AR. All
+responses are OKAY. Unmapped addresses, and addresses whose two low bits are
+not zero, read as zero and ignore writes. Byte strobes apply to every writable
+register. After a reset the readies first rise one cycle after the reset ends.
 
 A read and a write of the same register in the same cycle return the old
 value on R and then update the register. Reads are never held.
@@ -137,8 +140,13 @@ a held write fall in one cycle, the copy comes first and takes the bank
 before the write. Writes to other registers, and reads, proceed while the
 flag is set, except that a write waits behind a held one.
 
-A core reset clears the flag and so releases a held write. An AXI4-Lite reset
-clears the flag, the pending bank and ``PLANES``.
+A core reset holds the flag clear for as long as it lasts, and so releases a
+held write. A commit that takes effect during a core reset, a released one
+included, is answered on B and has no effect, so software commits again after
+the reset. An AXI4-Lite reset clears the flag, the pending bank and
+``PLANES``. ``FRAME_ERROR`` lives in the core domain and is cleared by a core
+reset, not by an AXI4-Lite reset. ``TILE_ACTIVE`` is high from a tile's start
+until its last beat enters the output buffer.
 
 Resources shared by requests
 ----------------------------

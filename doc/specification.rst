@@ -302,9 +302,9 @@ cycle  unit                work
                            coordinates and slot tags registered
 2      cache               macro read, data registered beside the macro pins
 3      fetch               transport to the centre, line-parity select
-4      fetch               coarse 8:1 select of nine bytes by ``xi[5:3]``, both
-                           lines
-5      lane                fine 8:1 select by ``xi[2:0]``, horizontal products
+4      fetch               coarse 8:1 select of nine bytes by ``xi[5:3]``, then
+                           the pixel pairs by ``xi[2:0]``, both lines
+5      lane                horizontal products
 6      lane                vertical interpolation and rounding, pixel registered
 7+     cost                gather, differences, column sums, 5x5 sums, best two
        sweep               state read, update, fit, write, drain
