@@ -331,7 +331,8 @@ in the same cycle. Column sums (4 views x 32 columns x 11 bits, in flops) move
 by new minus old. At row 0 of every plane they are loaded with the new row,
 and rows 1 to 4 add without subtracting, so no stale or unwritten word is ever
 used, after a reset or a tile change alike. The outside flags keep a five-row
-history in flops, cleared the same way. After group ``g`` of view ``v`` at row
+history in flops, and by row 4, the first row that produces costs, every flag
+of an earlier plane has been shifted out. After group ``g`` of view ``v`` at row
 ``y >= 4``, the 5x5 sums of centre row ``y - 2`` and centre columns
 ``8g - 2`` to ``8g + 5`` (those from 2 up) are complete, and after view 3 the
 cost unit passes their eight pixel costs to the sweep.
