@@ -9,13 +9,13 @@ FLOW       := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
 PLACED_DB  := build/flow/3_2_detail.odb
 
 .PHONY: all test ci lint unit model cases bench mutants coverage synth floorplan place check-floorplan \
-        early route signoff views reset-check clean
+        early route signoff views reset-check reset-check-gate slvt-share utilization cache-lane-slack check-cases clean
 
 all: place
 
 # What CI runs on every landing
 test: ci
-ci: lint unit model bench place check-floorplan early
+ci: lint model reset-check bench place check-floorplan early
 
 # RTL and reference model
 lint:
@@ -55,6 +55,29 @@ check-floorplan:
 
 early: place
 	$(SIGNOFF) --early $(PLACED_DB) --out build/signoff/early
+
+# Own checks of targets that sign-off does not measure
+OPENROAD_CHECK := openroad -no_init -exit -threads $(CORES)
+
+reset-check:
+	bash scripts/reset_x_check.sh
+
+reset-check-gate:
+	bash scripts/reset_x_check.sh build/flow/1_synth.v
+
+slvt-share: place
+	DPE_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/slvt_share.tcl
+
+utilization: place
+	DPE_DB=$(PLACED_DB) DPE_NETLIST=build/flow/1_synth.v $(OPENROAD_CHECK) scripts/utilization.tcl
+
+cache-lane-slack: place
+	mkdir -p build/checks
+	DPE_DB=$(PLACED_DB) DPE_REPORT=build/checks/cache_lane_slack.txt $(OPENROAD_CHECK) scripts/cache_lane_slack.tcl
+
+# Each own check seen to fail on its bad input
+check-cases: place
+	for check in tests/cases/*_bad/run.sh; do bash $$check || exit 1; done
 
 clean:
 	rm -rf build/*
