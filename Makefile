@@ -9,7 +9,7 @@ FLOW       := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
 PLACED_DB  := build/flow/3_2_detail.odb
 
 .PHONY: all test ci lint unit model cases bench mutants coverage synth floorplan place check-floorplan \
-        early route signoff views reset-check reset-check-gate slvt-share utilization cache-lane-slack check-cases clean
+        early route signoff views reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean
 
 all: place
 
@@ -64,6 +64,9 @@ reset-check:
 
 reset-check-gate:
 	bash scripts/reset_x_check.sh build/flow/1_synth.v
+
+cell-classes: place
+	DPE_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/cell_classes.tcl
 
 slvt-share: place
 	DPE_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/slvt_share.tcl

@@ -1,0 +1,73 @@
+# Cell counts of a database by unit and by class, for the run records
+# usage: DPE_DB=build/flow/3_2_detail.odb openroad -no_init -exit scripts/cell_classes.tcl
+
+if {![info exists ::env(DPE_DB)] || ![file exists $::env(DPE_DB)]} {
+    puts "cell_classes: FAIL no database (set DPE_DB)"
+    exit 1
+}
+read_db $::env(DPE_DB)
+set block [ord::get_db_block]
+
+# Class of one instance, from its master and the name the tools give it
+proc cell_class {inst master} {
+    set name [$inst getName]
+    set cell [$master getName]
+    set type [$master getType]
+    if {[string match BLOCK* $type]} {
+        return macro
+    }
+    if {[string match *TAPCELL* $cell] || [string match *FILLER* $cell] || [string match *DECAP* $cell]} {
+        return physical
+    }
+    if {[string match ICG* $cell]} {
+        return clock_gate
+    }
+    if {[string match DFF* $cell] || [string match SDF* $cell] || [string match DHL* $cell] || [string match DLL* $cell]} {
+        return flop
+    }
+    if {[string match clkbuf* $name] || [string match clkload* $name] || [string match *_clk_* $name]} {
+        return tree
+    }
+    if {[string match hold* $name]} {
+        return hold
+    }
+    if {[regexp {^(input|output|wire|load_slew|max_cap|max_length|split|rebuffer|gate_rebuffer|clone|place)[0-9]+} $name]} {
+        return repair
+    }
+    if {[string match TIE* $cell]} {
+        return tie
+    }
+    return logic
+}
+
+set classes {logic flop clock_gate tie repair hold tree macro physical}
+set units {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set class [cell_class $inst $master]
+    set top [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
+    if {![string match u_* $top] || [llength [split [$inst getName] /]] == 1} {
+        set top top
+    }
+    dict incr count $top,$class
+    dict incr count all,$class
+    if {[lsearch $units $top] < 0} {
+        lappend units $top
+    }
+}
+
+set units [lsort $units]
+puts [format "%-12s %s %8s" unit [join [lmap class $classes {format %8s $class}] ""] total]
+foreach unit [concat $units all] {
+    set total 0
+    set row {}
+    foreach class $classes {
+        set value [expr {[dict exists $count $unit,$class] ? [dict get $count $unit,$class] : 0}]
+        if {$class ne "physical"} {
+            incr total $value
+        }
+        append row [format %8d $value]
+    }
+    puts [format "%-12s %s %8d" $unit $row $total]
+}
+puts "total counts every class but physical (taps, fill, decap)"
