@@ -129,8 +129,10 @@ Commit flag
 
 A write of 1 to ``CONTROL.COMMIT`` sets the flag. A tile starts only when its
 windows are stored, the previous tile has issued its last slot and the flag is
-set. At the start the stepper copies the pending bank and the flag clears,
-which ``STATUS.COMMIT_PENDING`` shows.
+set. At the start the stepper copies the pending bank on the same clock edge at
+which the start decision samples the flag, so a reset on a later edge cannot
+change what the tile uses. The flag then clears, which
+``STATUS.COMMIT_PENDING`` shows.
 
 While the flag is set, a write to the pending bank or to ``CONTROL`` is held:
 it is accepted but takes no effect and gets no B response until the flag

@@ -127,9 +127,11 @@ def short():
 
 def deadview():
     generator = np.random.RandomState(1105)
-    origins = [(16, 16), (17, 16), (16, 15), (15, 17)]
+
+    # View 2 sits one pixel left of the window at a scale of 1/1024, so every row starts with u < 0 over a small w.
+    origins = [(16, 16), (17, 16), (-1, 15), (15, 17)]
     reference, windows, planes, h0, delta = scene_tile(generator, 3, -1024, 1024, 0, (60, -40), origins,
-                                                       [ONE, 60000, 70000, 45000])
+                                                       [ONE, 60000, 64, 45000])
     h0[0] = 0
     delta[0] = 0
     h0[1] = -h0[1]
@@ -400,6 +402,17 @@ def describe_deadview(tiles, lines):
         else:
             assert valid.all(), f"deadview: view {view} has an invalid row"
 
+    # View 2 divides a negative u by a small w at every row start, with all but the first column inside.
+    for plane in range(planes):
+        h = model.plane_matrix(h0, delta, plane)[2]
+        u_start, v_start, w_start = model.project(h, 0, rows)
+        inside = model.lane_footprints(h)[4]
+        lines.append(f"plane {plane} view 2: u at row starts {u_start.min()}..{u_start.max()}, "
+                     f"w {w_start.min()}..{w_start.max()}, {int(inside.sum())} of 1024 lanes inside")
+        assert (u_start < 0).all() and (w_start > 0).all() and (w_start < 256).all(), \
+            "deadview: view 2 does not start left of the window with a small w"
+        assert inside[:, 1:].all(), "deadview: view 2 leaves the window after its first column"
+
     # View 1 with its signs restored would match the scene.
     restored = model.plane_matrix(h0, delta, 1)
     restored[1] = -restored[1]
@@ -438,7 +451,9 @@ CASES = {
               "by range alone."),
     "deadview": (deadview, describe_deadview,
                  "View 0 has all-zero parameters (w = 0), view 1 has its matrix negated (w < 0, the quotients would "
-                 "match the scene), views 2 and 3 are normal."),
+                 "match the scene), views 2 and 3 are normal. View 2 has a small w (64, which is 1/1024) and lies one "
+                 "pixel left of the window, so every row start divides a negative u and only its first column is "
+                 "outside."),
     "flat": (flat, describe_flat,
              "Constant images. Tile 0 has one plane and every cost ties. In tile 1 view 0 enters the window one "
              "pixel a plane, so columns near the left edge take the first plane with the lower cost and then tie, "

@@ -1,7 +1,7 @@
 // The plane stepper keeps each view's homography and step, projects both ends of every row and fills the lane coordinate
-// register. On start it copies the pending bank. The launch side then sends the sixteen divisions of each row through one
-// pipelined divider into a queue of three row sets, and the read side turns the oldest complete set into rounded lane
-// coordinates, one (row, group, view) a cycle.
+// register. It copies the pending bank on the start decision and begins the tile one cycle later. The launch side then
+// sends the sixteen divisions of each row through one pipelined divider into a queue of three row sets, and the read
+// side turns the oldest complete set into rounded lane coordinates, one (row, group, view) a cycle.
 module dpe_plane_stepper #(
     parameter LANES = 8,
     parameter GB    = 2
@@ -40,7 +40,7 @@ module dpe_plane_stepper #(
     genvar i;
     genvar j;
 
-    // Parameter copy
+    // Tile start and flag clear
     reg start_delayed;
 
     always @(posedge clk) begin
@@ -85,7 +85,7 @@ module dpe_plane_stepper #(
         if (!rst_n) begin
             launch_active <= 1'b0;
             launch_set    <= 2'd0;
-        end else if (start) begin
+        end else if (start_delayed) begin
             launch_active <= 1'b1;
             launch_plane  <= 8'd0;
             launch_row    <= 5'd0;
@@ -145,8 +145,9 @@ module dpe_plane_stepper #(
                 .gated_clk   (homography_clk)
             );
 
+            // The copy only comes while no launch runs, so a flop selects the source and start drives just the gates.
             always @(posedge homography_clk) begin
-                if (start)
+                if (!launch_active)
                     homography <= pend_h0[v*VIEW_BITS +: VIEW_BITS];
                 else
                     homography <= homography_next;
@@ -302,7 +303,7 @@ module dpe_plane_stepper #(
         if (!rst_n) begin
             read_active <= 1'b0;
             read_set    <= 2'd0;
-        end else if (start) begin
+        end else if (start_delayed) begin
             read_active <= 1'b1;
             read_plane  <= 8'd0;
             read_row    <= 5'd0;

@@ -147,7 +147,9 @@ module dpe_sequencer #(
             active_tiles <= active_tiles - 2'd1;
     end
 
-    assign start             = start_pulse;
+    // The stepper copies the pending bank on the edge that samples commit_pending, so an AXI4-Lite reset on the
+    // next edge cannot hand the tile a cleared bank. Everything else starts from the registered pulse.
+    assign start             = start_condition;
     assign tile_start        = start_pulse;
     assign buffer_release    = release_armed && (release_timer == 4'd0);
     assign tile_active       = active_tiles != 2'd0;

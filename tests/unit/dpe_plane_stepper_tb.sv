@@ -33,6 +33,15 @@ module dpe_plane_stepper_tb;
 
     always #0.5 clk = ~clk;
 
+    // One run takes start and lc_ready from a real sequencer instead of the testbench.
+    logic                 sequenced = 1'b0;
+    logic                 window_ready = 1'b0;
+    logic                 commit_pending = 1'b0;
+    wire                  sequencer_start;
+    wire                  sequencer_lc_ready;
+    wire                  stepper_start = sequenced ? sequencer_start : start;
+    wire                  stepper_lc_ready = sequenced ? sequencer_lc_ready : lc_ready;
+
     dpe_plane_stepper #(
         .LANES (LANES),
         .GB    (GB)
@@ -40,11 +49,11 @@ module dpe_plane_stepper_tb;
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
-        .start          (start),
+        .start          (stepper_start),
         .pend_planes_m1 (pend_planes_m1),
         .pend_h0        (pend_h0),
         .pend_delta     (pend_delta),
-        .lc_ready       (lc_ready),
+        .lc_ready       (stepper_lc_ready),
         .param_copy     (param_copy),
         .busy           (busy),
         .lc_valid       (lc_valid),
@@ -60,6 +69,48 @@ module dpe_plane_stepper_tb;
         .lc_y_int       (lc_y_int),
         .lc_y_frac      (lc_y_frac),
         .lc_inside      (lc_inside)
+    );
+
+    dpe_sequencer #(
+        .LANES      (LANES),
+        .GROUP_BITS (GB)
+    ) u_sequencer (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .lc_valid          (lc_valid),
+        .lc_row            (lc_row),
+        .lc_group          (lc_group),
+        .lc_view           (lc_view),
+        .lc_plane          (lc_plane),
+        .lc_first_plane    (lc_first_plane),
+        .lc_last_plane     (lc_last_plane),
+        .lc_tile_last      (lc_tile_last),
+        .lc_y_int          (lc_y_int),
+        .lc_inside         (lc_inside),
+        .stepper_busy      (busy),
+        .window_ready      (window_ready),
+        .commit_pending    (commit_pending),
+        .fill_request      (1'b0),
+        .drain_row         (6'd32),
+        .dr_valid          (1'b0),
+        .dr_last           (1'b0),
+        .start             (sequencer_start),
+        .tile_start        (),
+        .buffer_release    (),
+        .lc_ready          (sequencer_lc_ready),
+        .fill_grant        (),
+        .issue_valid       (),
+        .issue_last        (),
+        .issue_line        (),
+        .issue_mask        (),
+        .issue_buffer      (),
+        .issue_view        (),
+        .issue_row         (),
+        .issue_group       (),
+        .issue_plane       (),
+        .issue_first_plane (),
+        .issue_last_plane  (),
+        .tile_active       ()
     );
 
     // Tile parameters as written to the pending bank
@@ -256,7 +307,7 @@ module dpe_plane_stepper_tb;
             if (!interrupted && lc_valid && !model_running) begin
                 $display("FAIL: lc_valid outside a tile at cycle %0d", cycle);
                 errors++;
-            end else if (!interrupted && lc_valid && lc_ready) begin
+            end else if (!interrupted && lc_valid && stepper_lc_ready) begin
                 check_set();
                 if (lc_tile_last) begin
                     model_running   = 0;
@@ -266,11 +317,11 @@ module dpe_plane_stepper_tb;
                 advance_model();
             end
 
-            holding = lc_valid && !lc_ready;
+            holding = lc_valid && !stepper_lc_ready;
             held    = lane_register;
             start_seen[1] = start_seen[0];
-            start_seen[0] = start;
-            if (start) begin
+            start_seen[0] = stepper_start;
+            if (stepper_start) begin
                 busy_expected = 1;
                 start_cycle   = cycle;
             end
@@ -301,15 +352,45 @@ module dpe_plane_stepper_tb;
         pend_planes_m1 = 8'(planes_m1);
     endtask
 
-    // Inputs of gated registers change on the falling edge, clear of the gated clocks.
+    // The bank changes on the falling edge right after the copy edge, so a copy one edge late would take the changed
+    // bank. Changing it on the copy edge itself would race the gated clocks in simulation.
+    task automatic scramble_bank();
+        for (int word = 0; word < 36; word++) begin
+            pend_h0[word*32 +: 32]    = $urandom;
+            pend_delta[word*32 +: 32] = $urandom;
+        end
+        pend_planes_m1 = 8'($urandom);
+    endtask
+
     task automatic pulse_start();
         @(negedge clk);
         start = 1'b1;
         @(negedge clk);
         start = 1'b0;
+        scramble_bank();
     endtask
 
-    task automatic run_tile(input string name, input int ready);
+    // An AXI4-Lite reset clears the bank, PLANES and the commit flag just after the edge at which the sequencer
+    // samples the flag, so the tile starts and must run with the bank as it stood at that edge.
+    task automatic reset_bank_at_start();
+        @(negedge clk);
+        sequenced      = 1'b1;
+        window_ready   = 1'b1;
+        commit_pending = 1'b1;
+        @(posedge clk);
+        if (!sequencer_start) begin
+            $display("FAIL: the sequencer did not start on the edge that sampled the commit flag");
+            errors++;
+        end
+        @(negedge clk);
+        pend_h0        = '0;
+        pend_delta     = '0;
+        pend_planes_m1 = '0;
+        commit_pending = 1'b0;
+        window_ready   = 1'b0;
+    endtask
+
+    task automatic run_tile(input string name, input int ready, input bit axil_reset = 0);
         int errors_before = errors;
         int sets_before = sets_checked;
         longint limit;
@@ -326,15 +407,10 @@ module dpe_plane_stepper_tb;
         seen_first    = 0;
         gaps          = 0;
 
-        pulse_start();
-
-        // The stepper must have copied the bank, so scramble it.
-        @(negedge clk);
-        for (int word = 0; word < 36; word++) begin
-            pend_h0[word*32 +: 32]    = $urandom;
-            pend_delta[word*32 +: 32] = $urandom;
-        end
-        pend_planes_m1 = 8'($urandom);
+        if (axil_reset)
+            reset_bank_at_start();
+        else
+            pulse_start();
 
         limit = cycle + 1000 + (planes_m1 + 1) * 32 * GROUPS * 4 * ((ready > 0) ? 400 / ready : 20);
         while (model_running && cycle < limit)
@@ -345,6 +421,7 @@ module dpe_plane_stepper_tb;
             $finish;
         end
         repeat (3) @(posedge clk);
+        sequenced = 1'b0;
 
         if (sets_checked - sets_before != (planes_m1 + 1) * 32 * GROUPS * 4) begin
             $display("FAIL: %s took %0d sets", name, sets_checked - sets_before);
@@ -492,6 +569,15 @@ module dpe_plane_stepper_tb;
         @(posedge clk);
         planes_m1 = 1;
         run_tile("after reset", 100);
+
+        // AXI4-Lite reset on the start edge, through the sequencer
+        clear_parameters();
+        near_identity(0, 0.25, -0.5, 0.15, 0.05);
+        near_identity(1, -1.5, 0.75, -0.2, 0.1);
+        near_identity(2, 3.0, 1.0, 0.05, -0.25);
+        near_identity(3, -0.75, -2.0, 0.1, 0.3);
+        planes_m1 = 1;
+        run_tile("reset on the start edge", 100, 1);
 
         // All 256 planes at full rate
         clear_parameters();

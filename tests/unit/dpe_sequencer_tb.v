@@ -163,6 +163,7 @@ module dpe_sequencer_tb;
     integer model_active    = 0;
     reg     model_issuing   = 1'b0;
     reg     start_expected  = 1'b0;
+    reg     start_decision  = 1'b0;
     reg     expected_buffer = 1'b0;
     reg [5:0] drain_seen    = 6'd32;
 
@@ -271,9 +272,12 @@ module dpe_sequencer_tb;
                 slot_pointer = slot_pointer + 1;
             end
 
-            // tile start
-            if (start !== start_expected || tile_start !== start_expected)
+            // start decision in this cycle, tile start pulse in the next
+            start_decision = window_ready && commit_pending && !stepper_busy && !model_issuing;
+            if (start !== start_decision)
                 fail("start differs from the start rule");
+            if (tile_start !== start_expected)
+                fail("tile_start is not the start decision of the cycle before");
             if (buffer_release !== (release_due == cycle))
                 fail("buffer_release not 16 cycles after the last slot");
             if (tile_active !== (model_active != 0))
@@ -290,7 +294,7 @@ module dpe_sequencer_tb;
             expected_buffer = 1'b0;
             release_due     = -1;
         end else begin
-            if (start)
+            if (tile_start)
                 model_active = model_active + 1;
             if (dr_valid && dr_last)
                 model_active = model_active - 1;
