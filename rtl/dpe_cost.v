@@ -137,23 +137,6 @@ module dpe_cost #(
         end
     endgenerate
 
-    // difference rows
-    wire [4:0]  gathered_row   = gathered_tag[8:4];
-    wire [1:0]  gathered_group = gathered_tag[3:2];
-    wire [1:0]  gathered_view  = gathered_tag[1:0];
-    wire [63:0] previous_row;
-
-    // Row y - 5 sits at (y + 3) mod 8.
-    dpe_regfile_128x64 u_diffrows (
-        .clk           (clk),
-        .write_enable  (gathered_valid),
-        .write_address ({gathered_row[2:0], gathered_view, gathered_group}),
-        .write_data    (difference_bus),
-        .read_enable   (gathered_valid),
-        .read_address  ({gathered_row[2:0] + 3'd3, gathered_view, gathered_group}),
-        .read_data     (previous_row)
-    );
-
     reg                  difference_valid;
     reg  [LANES*8-1:0]   difference;
     reg  [LANES-1:0]     difference_outside;
@@ -172,60 +155,86 @@ module dpe_cost #(
         difference_tag     <= gathered_tag;
     end
 
-    // new minus old
-    wire [4:0]         difference_row = difference_tag[8:4];
-    wire               subtract_old   = difference_row >= 5'd5;
-    wire [LANES*9-1:0] delta_bus;
+    // difference rows
+    wire [2:0]  ring_row         = difference_tag[6:4];
+    wire [1:0]  difference_group = difference_tag[3:2];
+    wire [1:0]  difference_view  = difference_tag[1:0];
+    wire [63:0] previous_row;
 
+    // Row y - 5 sits at (y + 3) mod 8.
+    dpe_regfile_128x64 u_diffrows (
+        .clk           (clk),
+        .write_enable  (difference_valid),
+        .write_address ({ring_row, difference_view, difference_group}),
+        .write_data    (difference),
+        .read_enable   (difference_valid),
+        .read_address  ({ring_row + 3'd3, difference_view, difference_group}),
+        .read_data     (previous_row)
+    );
+
+    // The bank of this group and view is read a stage ahead of its update,
+    // to keep the select off the adder path. The update one stage ahead is
+    // always of another view, so the early copy is never stale.
+    wire [BANKS*SUM_BITS-1:0]  all_sums;
+    wire [BANKS*FLAG_BITS-1:0] all_history;
+    wire [3:0]                 difference_bank = {difference_view, difference_group};
+    wire [FLAG_BITS-1:0]       bank_history    = all_history[difference_bank*FLAG_BITS +: FLAG_BITS];
+    wire [LANES*4-1:0]         recent_history;
+
+    // The oldest of the five flags drops out in the update.
     generate
-        for (column = 0; column < LANES; column = column + 1) begin : lane_delta
-            wire [8:0] new_value = {1'b0, difference[column*8 +: 8]};
-            wire [8:0] old_value = subtract_old ? {1'b0, previous_row[column*8 +: 8]} : 9'd0;
-            assign delta_bus[column*9 +: 9] = new_value - old_value;
+        for (column = 0; column < LANES; column = column + 1) begin : recent_flags
+            assign recent_history[column*4 +: 4] = bank_history[column*5 +: 4];
         end
     endgenerate
 
-    reg                  delta_valid;
-    reg  [LANES*9-1:0]   delta;
-    reg  [LANES-1:0]     delta_outside;
-    reg  [TAG_BITS-1:0]  delta_tag;
+    reg                  written_valid;
+    reg                  row_start;
+    reg                  subtract_old;
+    reg  [LANES*8-1:0]   written;
+    reg  [LANES-1:0]     written_outside;
+    reg  [TAG_BITS-1:0]  written_tag;
+    reg  [SUM_BITS-1:0]  current_sums;
+    reg  [LANES*4-1:0]   current_history;
 
     always @(posedge clk) begin
         if (!rst_n)
-            delta_valid <= 1'b0;
+            written_valid <= 1'b0;
         else
-            delta_valid <= difference_valid;
+            written_valid <= difference_valid;
     end
 
+    // Both row controls fan out to every column, so they get their own flops.
     always @(posedge clk) begin
-        delta         <= delta_bus;
-        delta_outside <= difference_outside;
-        delta_tag     <= difference_tag;
+        row_start       <= difference_tag[8:4] == 5'd0;
+        subtract_old    <= difference_tag[8:4] >= 5'd5;
+        written         <= difference;
+        written_outside <= difference_outside;
+        written_tag     <= difference_tag;
+        current_sums    <= all_sums[difference_bank*SUM_BITS +: SUM_BITS];
+        current_history <= recent_history;
     end
 
     // column sums and outside history
-    // The sums are loaded at row 0 so that no word of an earlier plane or tile
-    // is ever subtracted. The flags need no such step, because five shifts
-    // have pushed out every older flag by row 4, the first row with costs.
-    wire [4:0]               delta_row   = delta_tag[8:4];
-    wire [1:0]               delta_group = delta_tag[3:2];
-    wire [1:0]               delta_view  = delta_tag[1:0];
-    wire                     row_start   = delta_row == 5'd0;
-    wire [3:0]               update_bank = {delta_view, delta_group};
-    wire [3:0]               left_bank   = {delta_view, delta_group - 2'd1};
-    wire [BANKS*SUM_BITS-1:0]  all_sums;
-    wire [BANKS*FLAG_BITS-1:0] all_history;
-    wire [SUM_BITS-1:0]      current_sums    = all_sums[update_bank*SUM_BITS +: SUM_BITS];
-    wire [FLAG_BITS-1:0]     current_history = all_history[update_bank*FLAG_BITS +: FLAG_BITS];
-    wire [SUM_BITS-1:0]      updated_sums;
-    wire [FLAG_BITS-1:0]     updated_history;
-    wire [LANES-1:0]         updated_outside;
+    // The sums are loaded at row 0 and only add in rows 1 to 4, so that no
+    // word of an earlier plane or tile is ever subtracted. The flags need no
+    // such step, because five shifts have pushed out every older flag by row
+    // 4, the first row with costs.
+    wire [1:0]           written_group = written_tag[3:2];
+    wire [1:0]           written_view  = written_tag[1:0];
+    wire [3:0]           update_bank   = {written_view, written_group};
+    wire [3:0]           left_bank     = {written_view, written_group - 2'd1};
+    wire [SUM_BITS-1:0]  updated_sums;
+    wire [FLAG_BITS-1:0] updated_history;
+    wire [LANES-1:0]     updated_outside;
 
     generate
         for (column = 0; column < LANES; column = column + 1) begin : column_update
-            wire [10:0] base  = row_start ? 11'd0 : current_sums[column*11 +: 11];
-            assign updated_sums[column*11 +: 11]   = base + {{2{delta[column*9+8]}}, delta[column*9 +: 9]};
-            assign updated_history[column*5 +: 5]  = {current_history[column*5 +: 4], delta_outside[column]};
+            wire [10:0] base      = row_start ? 11'd0 : current_sums[column*11 +: 11];
+            wire [10:0] new_value = {3'd0, written[column*8 +: 8]};
+            wire [10:0] old_value = subtract_old ? {3'd0, previous_row[column*8 +: 8]} : 11'd0;
+            assign updated_sums[column*11 +: 11]   = base + new_value - old_value;
+            assign updated_history[column*5 +: 5]  = {current_history[column*4 +: 4], written_outside[column]};
             assign updated_outside[column]         = |updated_history[column*5 +: 5];
         end
     endgenerate
@@ -238,7 +247,7 @@ module dpe_cost #(
 
             dpe_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (delta_valid & (update_bank == bank)),
+                .enable      (written_valid & (update_bank == bank)),
                 .test_enable (scan_en),
                 .gated_clk   (bank_clk)
             );
@@ -274,13 +283,13 @@ module dpe_cost #(
         if (!rst_n)
             window_valid <= 1'b0;
         else
-            window_valid <= delta_valid;
+            window_valid <= written_valid;
     end
 
     always @(posedge clk) begin
         window_sums    <= {updated_sums, left_sums};
         window_outside <= {updated_outside, left_outside};
-        window_tag     <= delta_tag;
+        window_tag     <= written_tag;
     end
 
     // horizontal five-sums
@@ -335,8 +344,11 @@ module dpe_cost #(
             wire        below_high  = value < high;
             assign next_lowest[column*13 +: 13] = (first_view | below_low) ? value : low;
             assign next_second[column*13 +: 13] = first_view ? 13'h1fff : below_low ? low : below_high ? value : high;
-            // With low <= high, the two smallest of {low, high, value} always include low.
-            assign pixel_cost[column*14 +: 14]  = {1'b0, low} + {1'b0, below_high ? value : high};
+            // With low <= high, the two smallest of {low, high, value} always
+            // include low. Both sums are formed while the compare settles.
+            wire [13:0] with_value = {1'b0, low} + {1'b0, value};
+            wire [13:0] with_high  = {1'b0, low} + {1'b0, high};
+            assign pixel_cost[column*14 +: 14]  = below_high ? with_value : with_high;
         end
     endgenerate
 

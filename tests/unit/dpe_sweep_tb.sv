@@ -97,6 +97,9 @@ module dpe_sweep_tb;
     bit previous_offer = 0;
     logic [64:0] previous_beat;
     int drain_row_low_cycles = 0;
+    int last_update_cycle = -100;
+    int count_close_updates = 0;
+    int count_drain_updates = 0;
 
     // fit model
     function automatic int fit_index(int b, int c0, int cm, int cp, int planes);
@@ -254,6 +257,11 @@ module dpe_sweep_tb;
             cs_first_plane = item.first_plane;
             cs_last_plane = item.last_plane;
             cs_cost = item.cost;
+            if (cycle - last_update_cycle == 4)
+                count_close_updates++;
+            if (drain_row != 6'd32)
+                count_drain_updates++;
+            last_update_cycle = cycle;
         end
         if (drain_row != 6'd32 && (drain_row < 6'd4 || drain_row > 6'd31)) begin
             $display("ERROR cycle %0d: drain_row %0d", cycle, drain_row);
@@ -340,6 +348,11 @@ module dpe_sweep_tb;
         $display("beats checked %0d, tiles %0d, interior %0d, negative %0d, offset +-8 %0d, end planes %0d, ties %0d, den 1 %0d, zero offset %0d, interlock waits %0d, cycles %0d",
                  beats_seen, tiles_seen, count_interior, count_negative, count_clamp_edge, count_end_plane,
                  count_ties, count_den_one, count_zero_offset_interior, issue_waits, cycle);
+        $display("updates four cycles apart %0d, updates while the drain runs %0d",
+                 count_close_updates, count_drain_updates);
+        // Both overlaps must occur, or the read registers were never contended.
+        if (count_close_updates == 0 || count_drain_updates == 0)
+            errors++;
         if (errors == 0 && tiles_seen == 8)
             $display("PASS dpe_sweep_tb");
         else
