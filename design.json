@@ -94,7 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rhinestone_dpe.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,15 @@
+# Flow constraints of rhinestone_dpe: both modes' paths in one file
+
+source [file join [file dirname [info script]] rhinestone_dpe.sdc]
+
+# Scan controls
+# scan_en and scan_mode switch only in test, where both clocks run at
+# 100 MHz. The flow leaves them free so that shift paths get hold repair,
+# and gives their setup the ten core cycles of a shift period. Without this
+# the 19,000-load scan enable tree is timed at 1 ns and buries the
+# functional paths. The sign-off modes hold both ports by case analysis
+# and never read this file.
+set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
+set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
+set_multicycle_path -setup 5 -from [get_ports {scan_en scan_mode}] -to [get_clocks axil_clk]
+set_multicycle_path -hold 4 -from [get_ports {scan_en scan_mode}] -to [get_clocks axil_clk]

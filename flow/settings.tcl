@@ -1,0 +1,65 @@
+# Physical flow settings of rhinestone_dpe, by stage (um unless noted)
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_flavours {LVT SLVT}
+set sram_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Floorplan
+# The die is the outline of aspect_ratio. The core sits core_margin inside
+# it, so the outermost rails and their vias stay within the die. Sizes are
+# rounded to 1.08 um, a whole number of sites (0.054) and rows (0.27).
+set target_utilization 0.47
+set aspect_ratio 1.3
+set core_margin 1.08
+set outline_grid 1.08
+
+# Die width and height once the outline is frozen. While this is empty, the
+# floorplan sizes the die from the synthesized area.
+set frozen_die {}
+
+# Macros
+set macro_halo 10.0
+set pin_channel 20.0
+set row_min_width 14.0
+set tap_distance 25
+
+# Pins
+set feature_band 44.0
+set feature_layers {M4 M6}
+set edge_layer M5
+set pin_depth 0.3
+
+# Power grid
+set rail_width 0.018
+set grid_m5 {width 0.12 pitch 10.8 offset 2.7}
+set grid_m6 {width 0.288 pitch 10.8 offset 2.7}
+set grid_m8 {width 1.6 pitch 25.0 offset 6.25}
+set grid_m9 {width 1.6 pitch 25.0 offset 6.25}
+set macro_strap_m5 {width 0.12 pitch 5.4 offset 1.35}
+
+# Scan
+# Chains by clock domain, as scan_in and scan_out bit numbers.
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11} axil_clk {12 13 14 15}}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_tie_master TIELOx1_ASAP7_75t_L
+set scan_excluded {u_core_reset/* u_axil_reset/*}
+set clock_ports {clk clk axil_clk s_axil_aclk}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set power_only_layers {M8 M9}
+
+# Placement
+# Timing-driven placement would chase the scan enable and reset trees,
+# which the flow constraints time at full speed but which never switch in
+# functional operation. With timing and routability both on, global
+# placement took 27 minutes at about 90,000 cells, against four with both
+# off, so both stay off for CI. place_options takes them back.
+set place_density 0.60
+set place_options {}
