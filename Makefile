@@ -6,7 +6,7 @@ CONFIG     := signoff/rhinestone_dpe.toml
 CORES      ?= 4
 SIGNOFF    := signoff run $(CONFIG) -j $(CORES)
 FLOW       := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
-PLACED_DB  := build/flow/3_2_detail.odb
+PLACED_DB  := build/flow/3_3_scan.odb
 
 .PHONY: all test ci lint unit model cases bench mutants coverage synth floorplan place check-floorplan \
         early route signoff views reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean

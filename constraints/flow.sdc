@@ -13,3 +13,11 @@ set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}] -to [get_clo
 set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
 set_multicycle_path -setup 5 -from [get_ports {scan_en scan_mode}] -to [get_clocks axil_clk]
 set_multicycle_path -hold 4 -from [get_ports {scan_en scan_mode}] -to [get_clocks axil_clk]
+
+# Reset bypass
+# In scan mode the reset pins reach the AXI4-Lite and stream handshakes
+# through the synchronizers' bypass and the port gating. That path exists
+# only with scan_mode high, where shift.sdc times it at the shift period.
+# The flow, which leaves scan_mode free, would otherwise hold it to the
+# functional budget of those ports.
+set_false_path -from [get_ports {rst_n s_axil_aresetn}] -to [all_outputs]

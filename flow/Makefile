@@ -34,12 +34,13 @@ INPUTS_pdn         = $(FLOW_BUILD)/2_3_pins.odb $(COMMON) flow/pdn.tcl
 INPUTS_scan        = $(FLOW_BUILD)/2_4_pdn.odb $(COMMON) flow/scan_swap.tcl
 INPUTS_global      = $(FLOW_BUILD)/2_5_scan.odb $(wildcard constraints/*.sdc) $(COMMON) flow/global_place.tcl
 INPUTS_detail      = $(FLOW_BUILD)/3_1_global.odb $(wildcard constraints/*.sdc) $(COMMON) flow/detail_place.tcl
+INPUTS_stitch      = $(FLOW_BUILD)/3_2_detail.odb $(wildcard constraints/*.sdc) $(COMMON) flow/scan_stitch.tcl
 
 .PHONY: synth floorplan place ci-place check-floorplan test-floorplan-check FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_5_scan.odb
-place: $(FLOW_BUILD)/3_2_detail.odb
+place: $(FLOW_BUILD)/3_3_scan.odb
 ci-place: place check-floorplan
 
 # A stage runs again only when the content of an input changes. Its stamp
@@ -95,10 +96,11 @@ $(FLOW_BUILD)/3_1_global.odb: $(STAMPS)/global.sha
 $(FLOW_BUILD)/3_2_detail.odb: $(STAMPS)/detail.sha
 	$(call openroad_stage,detail_place)
 
-# Floorplan and scan targets on the placed design. The chains are counted
-# only once a stage after placement has stitched them, so FLOW_CHECKED
-# should name that stage's database then.
-FLOW_CHECKED ?= $(FLOW_BUILD)/3_2_detail.odb
+$(FLOW_BUILD)/3_3_scan.odb: $(STAMPS)/stitch.sha
+	$(call openroad_stage,scan_stitch)
+
+# Floorplan and scan targets on the placed and stitched design
+FLOW_CHECKED ?= $(FLOW_BUILD)/3_3_scan.odb
 
 check-floorplan: $(FLOW_CHECKED) $(FLOW_BUILD)/2_4_pdn.odb
 	@DPE_PLACED=$(FLOW_CHECKED) DPE_START=$(FLOW_BUILD)/2_4_pdn.odb FLOW_HOME=$(FLOW_HOME) \

@@ -20,6 +20,7 @@ repair_design
 repair_timing -setup -skip_last_gasp -max_passes 8
 detailed_placement -max_displacement {80 40}
 optimize_mirroring
+global_connect
 check_placement -verbose
 check_macros
 check_supplies

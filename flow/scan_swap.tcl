@@ -10,7 +10,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Scan inputs are tied low until the chains are stitched after placement.
 set tie [odb::dbInst_create $block [$db findMaster $scan_tie_master] scan_tie]
-set tie_net [odb::dbNet_create $block scan_tie]
+set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm L] connect $tie_net
 
 # The clock port behind a register's clock pin, through clock gates.

@@ -1,0 +1,235 @@
+# Scan chains, stitched by location on the placed design
+
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $build_dir/3_2_detail.odb
+read_constraints $::env(DPE_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc pin_centre {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The clock port behind a clock pin, through clock gates and buffers.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match BUF* $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            break
+        }
+    }
+    error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Scan flops by clock domain
+# Every SDFH is a scan flop here, because scan_swap made all of them and
+# left only the reset synchronizers' first stages as they were.
+set domain_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [string map {. /} [$inst getName]]
+    foreach pattern $scan_excluded {
+        if {[string match $pattern $name] && [string match DFFASR* [[$inst getMaster] getName]]} {
+            error "$name is a synchronizer's first stage but was swapped to a scan flop"
+        }
+    }
+    dict lappend domain_flops [clock_port [$inst findITerm CLK]] $inst
+}
+
+# Chain order
+# Each domain's flops are walked in a snake through horizontal bands, east
+# in even bands and west in odd ones, and the walk is cut into chains of
+# equal length. Bands two flop pitches high keep neighbours in a chain close.
+proc snake {flops} {
+    set points {}
+    foreach flop $flops {
+        lappend points [concat [centre_of $flop] [list $flop]]
+    }
+    set ys [lsort -real -index 1 $points]
+    set xs [lsort -real -index 0 $points]
+    set bottom [lindex $ys 0 1]
+    set width [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+    set height [expr {[lindex $ys end 1] - $bottom}]
+    set band [expr {max(1.0, 2.0 * sqrt($width * $height / [llength $flops]))}]
+    set keyed {}
+    foreach point $points {
+        lassign $point x y flop
+        set row [expr {int(($y - $bottom) / $band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend order [lindex $item 2]
+    }
+    return $order
+}
+
+set chain_flops [dict create]
+foreach {clock chains} $scan_chains {
+    set port [dict get $clock_ports $clock]
+    if {![dict exists $domain_flops $port]} {
+        error "no scan flops on $port"
+    }
+    set order [snake [dict get $domain_flops $port]]
+    dict unset domain_flops $port
+    set count [llength $chains]
+    set base [expr {[llength $order] / $count}]
+    set extra [expr {[llength $order] % $count}]
+    set start 0
+    set index 0
+    foreach chain $chains {
+        set length [expr {$base + ($index < $extra ? 1 : 0)}]
+        incr index
+        set piece [lrange $order $start [expr {$start + $length - 1}]]
+        incr start $length
+
+        # Run each piece from the end nearer its scan input.
+        set scan_in [pin_centre [$block findBTerm "scan_in\[$chain\]"]]
+        set scan_out [pin_centre [$block findBTerm "scan_out\[$chain\]"]]
+        set first [centre_of [lindex $piece 0]]
+        set last [centre_of [lindex $piece end]]
+        if {[distance $scan_in $last] + [distance $first $scan_out] < [distance $scan_in $first] + [distance $last $scan_out]} {
+            set piece [lreverse $piece]
+        }
+        dict set chain_flops $chain [list $clock $piece]
+    }
+}
+if {[dict size $domain_flops]} {
+    error "scan flops on clocks with no chains: [dict keys $domain_flops]"
+}
+
+# Stitching
+# scan_swap set the tie net of the SI pins dont_touch to keep repair off it,
+# so that is cleared first. SDFH has QN only, so each flop's SI takes the inverted state of the one
+# before it and a chain inverts once per flop. The scan_out ports keep the
+# output buffers that placement gave them, whose inputs were tied low.
+set tie_nets {}
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+    lassign [dict get $chain_flops $chain] clock piece
+    set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+
+    set previous [$in_bterm getNet]
+    foreach flop $piece {
+        set scan_input [$flop findITerm SI]
+        set old [$scan_input getNet]
+        if {$old ne "NULL"} {
+            dict set tie_nets [$old getName] $old
+            $old setDoNotTouch 0
+            $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$flop getName]_scan_q"]
+            $output connect $previous
+        }
+    }
+
+    set port_driver [driver_of [$out_bterm getNet]]
+    if {$port_driver eq "NULL" || ![string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+        error "scan_out\[$chain\] is not driven by a port buffer"
+    }
+    set buffer_input [[$port_driver getInst] findITerm A]
+    set old [$buffer_input getNet]
+    if {$old eq "NULL" || ![string match TIELO* [[[[driver_of $old] getInst] getMaster] getName]]} {
+        error "scan_out\[$chain\] is not tied low, so it may be stitched already"
+    }
+    dict set tie_nets [$old getName] $old
+    $buffer_input disconnect
+    $buffer_input connect $previous
+}
+
+# Tie cells that drive nothing now
+foreach net [dict values $tie_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+        error "[$net getName] still has $loads loads after stitching"
+    }
+    set tie [[driver_of $net] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+}
+
+# Scan input buffers
+# Each scan_in gets a buffer at its pin like every other input port.
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [pin_centre $bterm] \
+        -buffer_name scan_input$chain -net_name scan_input$chain
+}
+
+# Long chain ends get repeaters, then everything is legalized again.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+# Report
+set report [open $build_dir/reports/scan_chains.txt w]
+puts $report [format "%-6s %-9s %7s %10s  %s" chain clock flops "wire (um)" "first and last flop"]
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+    lassign [dict get $chain_flops $chain] clock piece
+    set points [list [pin_centre [$block findBTerm "scan_in\[$chain\]"]]]
+    foreach flop $piece {
+        lappend points [centre_of $flop]
+    }
+    lappend points [pin_centre [$block findBTerm "scan_out\[$chain\]"]]
+    set wire 0.0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        set wire [expr {$wire + [distance [lindex $points [expr {$index - 1}]] [lindex $points $index]]}]
+    }
+    puts $report [format "%-6d %-9s %7d %10.0f  %s %s" $chain $clock [llength $piece] $wire \
+        [[lindex $piece 0] getName] [[lindex $piece end] getName]]
+}
+close $report
+puts [exec cat $build_dir/reports/scan_chains.txt]
+
+write_db $build_dir/3_3_scan.odb
