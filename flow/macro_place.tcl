@@ -100,8 +100,13 @@ place $diffrows $diffrows_left [expr {$core_top - $diffrows_height}] R0
 # Rows and taps
 # tapcell cuts the rows around every macro by the halo, drops rows narrower
 # than the minimum, and puts an endcap at both ends of every row piece.
+# The north macros are flush with the core, off the 0.27 um row grid, and
+# tapcell keeps a row that the halo covers only in part. One more row and
+# site of halo keeps endcaps and cells wholly outside the 10 um.
+set row_halo_x [expr {$macro_halo + 0.054}]
+set row_halo_y [expr {$macro_halo + 0.27}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+    -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $row_min_width
 
 check_macros
 write_db $build_dir/2_2_macros.odb

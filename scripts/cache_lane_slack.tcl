@@ -53,7 +53,10 @@ proc stage_from {instances} {
     set result {}
     foreach path_end [find_timing_paths -from $instances -path_delay max \
                           -group_path_count 1000000 -endpoint_path_count 1] {
-        lappend result [get_property $path_end endpoint] [get_property $path_end slack]
+        set pin [get_property $path_end endpoint]
+        # A scan input is the next flop of a chain, not the data path.
+        if {[string match */SI [get_full_name $pin]]} continue
+        lappend result $pin [get_property $path_end slack]
     }
     return $result
 }
