@@ -206,6 +206,11 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
 # Long chain ends get repeaters, then everything is legalized again.
 estimate_parasitics -placement
 repair_design
+
+# Every chain's SI wire is a new load on the output of a scanned flop, some
+# of them on critical functional paths (the core reset level to the stream
+# ports lost 60 ps this way). Setup is repaired once more for them.
+repair_timing -setup -skip_last_gasp -max_passes 4
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,7 +1,8 @@
-// The plane stepper keeps each view's homography and step, projects both ends of every row and fills the lane coordinate
-// register. It copies the pending bank on the start decision and begins the tile one cycle later. The launch side then
-// sends the sixteen divisions of each row through one pipelined divider into a queue of three row sets, and the read
-// side turns the oldest complete set into rounded lane coordinates, one (row, group, view) a cycle.
+// The plane stepper keeps each view's homography and step, projects both ends of every row and fills the lane
+// coordinate register. It copies the pending bank on the start decision, and its launch side starts on the same edge.
+// Every launch slot selects its operands in one cycle and adds them in the next, and one pipelined divider turns u or v
+// over w into the end points of a queue of three row sets. The read side turns the oldest complete set into rounded
+// lane coordinates, one (row, group, view) a cycle.
 module dpe_plane_stepper #(
     parameter LANES = 8,
     parameter GB    = 2
@@ -36,9 +37,15 @@ module dpe_plane_stepper #(
     localparam SET_BITS   = 16 * ENTRY_BITS;
 
     genvar v;
+    genvar c;
+    genvar k;
     genvar s;
     genvar i;
     genvar j;
+
+    integer view_index;
+    integer column_index;
+    integer set_index;
 
     // Tile start and flag clear
     reg start_delayed;
@@ -63,50 +70,10 @@ module dpe_plane_stepper #(
             busy <= 1'b0;
     end
 
-    // Launch counters
-    reg       launch_active;
-    reg [7:0] launch_plane;
-    reg [4:0] launch_row;
-    reg [3:0] launch_slot;
-    reg [1:0] launch_set;
-    reg [2:0] set_allocated;
-    reg [2:0] set_ready;
-    reg [7:0] planes_m1;
-
-    wire [1:0] launch_view     = launch_slot[3:2];
-    wire       launch_end      = launch_slot[1];
-    wire       launch_y        = launch_slot[0];
-    wire       row_begin       = launch_slot == 4'd0;
-    wire       row_end         = launch_slot == 4'd15;
-    wire       launch_fire     = launch_active && (!row_begin || !set_allocated[launch_set]);
-    wire [1:0] launch_set_next = (launch_set == 2'd2) ? 2'd0 : launch_set + 2'd1;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            launch_active <= 1'b0;
-            launch_set    <= 2'd0;
-        end else if (start_delayed) begin
-            launch_active <= 1'b1;
-            launch_plane  <= 8'd0;
-            launch_row    <= 5'd0;
-            launch_slot   <= 4'd0;
-        end else if (launch_fire) begin
-            launch_slot <= launch_slot + 4'd1;
-            if (row_end) begin
-                launch_row <= launch_row + 5'd1;
-                launch_set <= launch_set_next;
-                if (launch_row == 5'd31) begin
-                    launch_plane <= launch_plane + 8'd1;
-                    if (launch_plane == planes_m1)
-                        launch_active <= 1'b0;
-                end
-            end
-        end
-    end
-
     // Working step and plane count
     wire                   delta_clk;
     reg  [4*VIEW_BITS-1:0] delta;
+    reg  [7:0]             planes_m1;
 
     dpe_clock_gate u_delta_gate (
         .clk         (clk),
@@ -120,42 +87,291 @@ module dpe_plane_stepper #(
         planes_m1 <= pend_planes_m1;
     end
 
-    // Working homographies and row accumulators
-    // Accumulator c of a view holds h[3c+2] + y * h[3c+1] for the row y being launched. Row 0 reads h[3c+2] itself, so a
-    // view's homography can step to the next plane right after its last launch of row 31.
+    // Launch counters
+    // The counters wrap to zero at the end of every tile and are reset with the core, so start only sets
+    // launch_active.
+    reg       launch_active;
+    reg [7:0] launch_plane;
+    reg [4:0] launch_row;
+    reg [3:0] launch_slot;
+    reg [1:0] launch_set;
+    reg [2:0] set_allocated;
+    reg [2:0] set_ready;
+
+    wire       row_begin       = launch_slot == 4'd0;
+    wire       row_end         = launch_slot == 4'd15;
+    wire       view_end        = launch_slot[1:0] == 2'd3;
+    wire       plane_end       = row_end && (launch_row == 5'd31);
+    wire       tile_end        = plane_end && (launch_plane == planes_m1);
+    wire       launch_fire     = launch_active && (!row_begin || !set_allocated[launch_set]);
+    wire       view_step       = launch_fire && view_end;
+    wire [1:0] launch_set_next = (launch_set == 2'd2) ? 2'd0 : launch_set + 2'd1;
+    wire [3:0] slot_next       = launch_fire ? launch_slot + 4'd1 : launch_slot;
+    wire [4:0] row_next        = (launch_fire && row_end) ? launch_row + 5'd1 : launch_row;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            launch_active <= 1'b0;
+            launch_plane  <= 8'd0;
+            launch_row    <= 5'd0;
+            launch_slot   <= 4'd0;
+            launch_set    <= 2'd0;
+        end else begin
+            if (start)
+                launch_active <= 1'b1;
+            else if (launch_fire && tile_end)
+                launch_active <= 1'b0;
+            launch_slot <= slot_next;
+            launch_row  <= row_next;
+            if (launch_fire && row_end)
+                launch_set <= launch_set_next;
+            if (launch_fire && plane_end)
+                launch_plane <= tile_end ? 8'd0 : launch_plane + 8'd1;
+        end
+    end
+
+    // End point selects of the next slot
+    reg end_x;
+    reg end_y;
+    reg end_w;
+
+    always @(posedge clk) begin
+        end_x <= slot_next[1:0] == 2'd2;
+        end_y <= slot_next[1:0] == 2'd3;
+        end_w <= slot_next[1];
+    end
+
+    // Launching view by matrix row
+    // Each matrix row (u, v or w) has its own one-hot copies of the launching view, for its H words and for the source
+    // of its row base, so no select flop drives more than about a hundred loads. Every copy follows its own ring, which
+    // also keeps synthesis from merging the copies.
+    wire [VIEW_BITS-1:0]   view_homography;
+    wire [3*37-1:0]        view_base;
     wire [4*VIEW_BITS-1:0] homography_all;
     wire [4*3*37-1:0]      accumulator_all;
-    wire [VIEW_BITS-1:0]   homography_next;
-    wire [3*37-1:0]        accumulator_next;
-    wire                   row_step   = launch_fire && (launch_slot[1:0] == 2'd3);
-    wire                   plane_step = row_step && (launch_row == 5'd31);
 
     generate
-        for (v = 0; v < 4; v = v + 1) begin : view
-            wire                 homography_clk;
-            wire                 accumulator_clk;
-            wire                 launching = launch_view == v;
-            reg  [VIEW_BITS-1:0] homography;
-            reg  [3*37-1:0]      accumulator;
+        for (c = 0; c < 3; c = c + 1) begin : matrix_row
+            reg  [3:0] homography_view;
+            reg  [3:0] accumulator_view;
+            reg  [3:0] constant_view;
+            wire [3:0] homography_view_next = view_step ? {homography_view[2:0], homography_view[3]} : homography_view;
 
-            dpe_clock_gate u_homography_gate (
-                .clk         (clk),
-                .enable      (start || (plane_step && launching)),
-                .test_enable (scan_en),
-                .gated_clk   (homography_clk)
-            );
-
-            // The copy only comes while no launch runs, so a flop selects the source and start drives just the gates.
-            always @(posedge homography_clk) begin
-                if (!launch_active)
-                    homography <= pend_h0[v*VIEW_BITS +: VIEW_BITS];
+            always @(posedge clk) begin
+                if (!rst_n)
+                    homography_view <= 4'b0001;
                 else
-                    homography <= homography_next;
+                    homography_view <= homography_view_next;
+            end
+
+            always @(posedge clk) begin
+                accumulator_view <= (row_next != 5'd0) ? homography_view_next : 4'b0000;
+                constant_view    <= (row_next == 5'd0) ? homography_view_next : 4'b0000;
+            end
+
+            assign view_homography[c*96 +: 96] =
+                ({96{homography_view[0]}} & homography_all[0*VIEW_BITS + c*96 +: 96]) |
+                ({96{homography_view[1]}} & homography_all[1*VIEW_BITS + c*96 +: 96]) |
+                ({96{homography_view[2]}} & homography_all[2*VIEW_BITS + c*96 +: 96]) |
+                ({96{homography_view[3]}} & homography_all[3*VIEW_BITS + c*96 +: 96]);
+
+            // Row base, h[3c+2] itself in row 0
+            wire [31:0] constant_0 = homography_all[0*VIEW_BITS + (3*c+2)*32 +: 32];
+            wire [31:0] constant_1 = homography_all[1*VIEW_BITS + (3*c+2)*32 +: 32];
+            wire [31:0] constant_2 = homography_all[2*VIEW_BITS + (3*c+2)*32 +: 32];
+            wire [31:0] constant_3 = homography_all[3*VIEW_BITS + (3*c+2)*32 +: 32];
+
+            assign view_base[c*37 +: 37] =
+                ({37{accumulator_view[0]}} & accumulator_all[0*3*37 + c*37 +: 37]) |
+                ({37{accumulator_view[1]}} & accumulator_all[1*3*37 + c*37 +: 37]) |
+                ({37{accumulator_view[2]}} & accumulator_all[2*3*37 + c*37 +: 37]) |
+                ({37{accumulator_view[3]}} & accumulator_all[3*3*37 + c*37 +: 37]) |
+                ({37{constant_view[0]}} & {{5{constant_0[31]}}, constant_0}) |
+                ({37{constant_view[1]}} & {{5{constant_1[31]}}, constant_1}) |
+                ({37{constant_view[2]}} & {{5{constant_2[31]}}, constant_2}) |
+                ({37{constant_view[3]}} & {{5{constant_3[31]}}, constant_3});
+        end
+    endgenerate
+
+    // Operands of the launching slot
+    wire operand_clk;
+
+    dpe_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (launch_fire),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    reg            operand_valid;
+    reg [3:0]      accumulate;
+    reg            operand_last;
+    reg            operand_y;
+    reg [3*37-1:0] operand_base;
+    reg [3*32-1:0] operand_row_term;
+    reg [31:0]     operand_end_numerator;
+    reg [31:0]     operand_end_denominator;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            operand_valid <= 1'b0;
+            accumulate    <= 4'd0;
+        end else begin
+            operand_valid <= launch_fire;
+            accumulate    <= view_step ? matrix_row[0].homography_view : 4'd0;
+        end
+    end
+
+    always @(posedge operand_clk) begin
+        operand_last            <= row_end;
+        operand_y               <= launch_slot[0];
+        operand_base            <= view_base;
+        operand_row_term        <= {view_homography[7*32 +: 32], view_homography[4*32 +: 32],
+                                    view_homography[1*32 +: 32]};
+        operand_end_numerator   <= ({32{end_x}} & view_homography[0*32 +: 32]) |
+                                   ({32{end_y}} & view_homography[3*32 +: 32]);
+        operand_end_denominator <= {32{end_w}} & view_homography[6*32 +: 32];
+    end
+
+    // Division operands, u or v over w at x = 0 or x = 32
+    // With entries below 2^31 in magnitude and x, y up to 32, the accumulators fit 37 bits and u, v, w fit 38.
+    wire signed [36:0] base_u          = operand_base[0*37 +: 37];
+    wire signed [36:0] base_v          = operand_base[1*37 +: 37];
+    wire signed [36:0] base_w          = operand_base[2*37 +: 37];
+    wire signed [36:0] base_numerator  = operand_y ? base_v : base_u;
+    wire signed [37:0] end_numerator   = {operand_end_numerator[31], operand_end_numerator, 5'd0};
+    wire signed [37:0] end_denominator = {operand_end_denominator[31], operand_end_denominator, 5'd0};
+    wire signed [37:0] numerator       = base_numerator + end_numerator;
+    wire signed [37:0] denominator     = base_w + end_denominator;
+
+    // Next row
+    wire [3*37-1:0] accumulator_next;
+
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : term
+            wire signed [36:0] row_base = operand_base[c*37 +: 37];
+            wire signed [36:0] row_term = {{5{operand_row_term[c*32+31]}}, operand_row_term[c*32 +: 32]};
+
+            assign accumulator_next[c*37 +: 37] = row_base + row_term;
+        end
+    endgenerate
+
+    // Plane step
+    // Column k of a view's H (words k, k + 3 and k + 6) steps in row 31. Slot 4v + 3 - k loads the column and its step
+    // into the step registers, and the next cycle adds them and writes the column back. Row 31 never reads the constant
+    // column 2, and its row terms in column 1 only reach an accumulator that row 0 ignores, so both may change early.
+    // The end point column 0 changes just after its last read at slot 4v + 3.
+    reg        step_capture;
+    reg [2:0]  step_column;
+    reg [11:0] step_delta_select;
+    reg [11:0] step_write;
+
+    always @(posedge clk) begin
+        step_capture <= (row_next == 5'd31) && (slot_next[1:0] != 2'd0);
+        step_column  <= {slot_next[1:0] == 2'd1, slot_next[1:0] == 2'd2, slot_next[1:0] == 2'd3};
+    end
+
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : step_view
+            for (k = 0; k < 3; k = k + 1) begin : step_part
+                always @(posedge clk) begin
+                    step_delta_select[3*v+k] <= (row_next == 5'd31) && (slot_next == 4*v + 3 - k);
+                end
+
+                always @(posedge clk) begin
+                    if (!rst_n)
+                        step_write[3*v+k] <= 1'b0;
+                    else
+                        step_write[3*v+k] <= (launch_row == 5'd31) && (launch_slot == 4*v + 3 - k);
+                end
+            end
+        end
+    endgenerate
+
+    wire       step_clk;
+    reg [95:0] homography_column;
+    reg [95:0] delta_column;
+    reg [95:0] step_homography;
+    reg [95:0] step_delta;
+
+    dpe_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_capture),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always @(*) begin
+        homography_column = 96'd0;
+        for (column_index = 0; column_index < 3; column_index = column_index + 1)
+            homography_column = homography_column | ({96{step_column[column_index]}} &
+                                {view_homography[(6+column_index)*32 +: 32],
+                                 view_homography[(3+column_index)*32 +: 32],
+                                 view_homography[column_index*32 +: 32]});
+    end
+
+    always @(*) begin
+        delta_column = 96'd0;
+        for (view_index = 0; view_index < 4; view_index = view_index + 1)
+            for (column_index = 0; column_index < 3; column_index = column_index + 1)
+                delta_column = delta_column | ({96{step_delta_select[3*view_index+column_index]}} &
+                               {delta[view_index*VIEW_BITS + (6+column_index)*32 +: 32],
+                                delta[view_index*VIEW_BITS + (3+column_index)*32 +: 32],
+                                delta[view_index*VIEW_BITS + column_index*32 +: 32]});
+    end
+
+    always @(posedge step_clk) begin
+        step_homography <= homography_column;
+        step_delta      <= delta_column;
+    end
+
+    // Next plane, each entry modulo 2^32
+    wire [95:0] column_next;
+
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : entry
+            assign column_next[i*32 +: 32] = step_homography[i*32 +: 32] + step_delta[i*32 +: 32];
+        end
+    endgenerate
+
+    // Working homographies and row accumulators
+    // Accumulator c of a view holds h[3c+2] + y * h[3c+1] for the row y being launched, and row 0 reads h[3c+2] itself.
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : view
+            wire           accumulator_clk;
+            reg [3*37-1:0] accumulator;
+
+            for (k = 0; k < 3; k = k + 1) begin : column
+                wire       homography_clk;
+                wire       step = step_write[3*v+k];
+                reg [95:0] homography;
+
+                dpe_clock_gate u_homography_gate (
+                    .clk         (clk),
+                    .enable      (start || step),
+                    .test_enable (scan_en),
+                    .gated_clk   (homography_clk)
+                );
+
+                // The copy only comes while no launch runs, so the step flag selects the source and start drives
+                // just the gates.
+                always @(posedge homography_clk) begin
+                    if (step)
+                        homography <= column_next;
+                    else
+                        homography <= {pend_h0[v*VIEW_BITS + (6+k)*32 +: 32],
+                                       pend_h0[v*VIEW_BITS + (3+k)*32 +: 32],
+                                       pend_h0[v*VIEW_BITS + k*32 +: 32]};
+                end
+
+                assign homography_all[v*VIEW_BITS + k*32 +: 32]     = homography[0*32 +: 32];
+                assign homography_all[v*VIEW_BITS + (3+k)*32 +: 32] = homography[1*32 +: 32];
+                assign homography_all[v*VIEW_BITS + (6+k)*32 +: 32] = homography[2*32 +: 32];
             end
 
             dpe_clock_gate u_accumulator_gate (
                 .clk         (clk),
-                .enable      (row_step && launching),
+                .enable      (accumulate[v]),
                 .test_enable (scan_en),
                 .gated_clk   (accumulator_clk)
             );
@@ -164,73 +380,9 @@ module dpe_plane_stepper #(
                 accumulator <= accumulator_next;
             end
 
-            assign homography_all[v*VIEW_BITS +: VIEW_BITS] = homography;
-            assign accumulator_all[v*3*37 +: 3*37]          = accumulator;
+            assign accumulator_all[v*3*37 +: 3*37] = accumulator;
         end
     endgenerate
-
-    // Launching view
-    reg [VIEW_BITS-1:0] homography;
-    reg [VIEW_BITS-1:0] step;
-    reg [3*37-1:0]      accumulator;
-
-    always @(*) begin
-        case (launch_view)
-            2'd0: begin
-                homography  = homography_all[0*VIEW_BITS +: VIEW_BITS];
-                step        = delta[0*VIEW_BITS +: VIEW_BITS];
-                accumulator = accumulator_all[0*3*37 +: 3*37];
-            end
-            2'd1: begin
-                homography  = homography_all[1*VIEW_BITS +: VIEW_BITS];
-                step        = delta[1*VIEW_BITS +: VIEW_BITS];
-                accumulator = accumulator_all[1*3*37 +: 3*37];
-            end
-            2'd2: begin
-                homography  = homography_all[2*VIEW_BITS +: VIEW_BITS];
-                step        = delta[2*VIEW_BITS +: VIEW_BITS];
-                accumulator = accumulator_all[2*3*37 +: 3*37];
-            end
-            default: begin
-                homography  = homography_all[3*VIEW_BITS +: VIEW_BITS];
-                step        = delta[3*VIEW_BITS +: VIEW_BITS];
-                accumulator = accumulator_all[3*3*37 +: 3*37];
-            end
-        endcase
-    end
-
-    // Next plane, each entry modulo 2^32
-    generate
-        for (i = 0; i < 9; i = i + 1) begin : entry
-            assign homography_next[i*32 +: 32] = homography[i*32 +: 32] + step[i*32 +: 32];
-        end
-    endgenerate
-
-    // Row start values and the next row
-    // With entries below 2^31 in magnitude and x, y up to 32, the accumulators fit 37 bits and u, v, w fit 38.
-    wire signed [36:0] row_base [0:2];
-
-    generate
-        for (i = 0; i < 3; i = i + 1) begin : term
-            wire signed [36:0] constant_term = {{5{homography[(3*i+2)*32+31]}}, homography[(3*i+2)*32 +: 32]};
-            wire signed [36:0] row_term      = {{5{homography[(3*i+1)*32+31]}}, homography[(3*i+1)*32 +: 32]};
-            wire signed [36:0] accumulated   = accumulator[i*37 +: 37];
-
-            assign row_base[i]                  = (launch_row == 5'd0) ? constant_term : accumulated;
-            assign accumulator_next[i*37 +: 37] = row_base[i] + row_term;
-        end
-    endgenerate
-
-    // Division operands, u or v over w at x = 0 or x = 32
-    wire signed [31:0] column_x         = homography[0*32 +: 32];
-    wire signed [31:0] column_y         = homography[3*32 +: 32];
-    wire signed [31:0] column_w         = homography[6*32 +: 32];
-    wire signed [31:0] column_numerator = launch_y ? column_y : column_x;
-    wire signed [36:0] base_numerator   = launch_y ? row_base[1] : row_base[0];
-    wire signed [37:0] end_numerator    = launch_end ? {column_numerator[31], column_numerator, 5'd0} : 38'd0;
-    wire signed [37:0] end_denominator  = launch_end ? {column_w[31], column_w, 5'd0} : 38'd0;
-    wire signed [37:0] numerator        = base_numerator + end_numerator;
-    wire signed [37:0] denominator      = row_base[2] + end_denominator;
 
     // Divider
     wire               result_valid;
@@ -243,8 +395,8 @@ module dpe_plane_stepper #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .active       (busy),
-        .launch_valid (launch_fire),
-        .launch_last  (row_end),
+        .launch_valid (operand_valid),
+        .launch_last  (operand_last),
         .numerator    (numerator),
         .denominator  (denominator),
         .result_valid (result_valid),
@@ -351,23 +503,29 @@ module dpe_plane_stepper #(
     endgenerate
 
     // End points of the view
+    // The queue entry of the next take is decoded one cycle ahead into a one-hot select over (set, view).
+    wire [1:0] set_after_take  = set_release ? read_set_next : read_set;
+    wire [1:0] view_after_take = start_delayed ? 2'd0 : (read_take ? read_view + 2'd1 : read_view);
+
+    reg [11:0]             entry_select;
     reg [4*ENTRY_BITS-1:0] view_entries;
 
+    generate
+        for (s = 0; s < 3; s = s + 1) begin : entry_set
+            for (v = 0; v < 4; v = v + 1) begin : entry_view
+                always @(posedge clk) begin
+                    entry_select[4*s+v] <= (set_after_take == s) && (view_after_take == v);
+                end
+            end
+        end
+    endgenerate
+
     always @(*) begin
-        case ({read_set, read_view})
-            4'h0:    view_entries = set_entries_all[0*SET_BITS + 0*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h1:    view_entries = set_entries_all[0*SET_BITS + 1*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h2:    view_entries = set_entries_all[0*SET_BITS + 2*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h3:    view_entries = set_entries_all[0*SET_BITS + 3*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h4:    view_entries = set_entries_all[1*SET_BITS + 0*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h5:    view_entries = set_entries_all[1*SET_BITS + 1*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h6:    view_entries = set_entries_all[1*SET_BITS + 2*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h7:    view_entries = set_entries_all[1*SET_BITS + 3*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h8:    view_entries = set_entries_all[2*SET_BITS + 0*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'h9:    view_entries = set_entries_all[2*SET_BITS + 1*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            4'ha:    view_entries = set_entries_all[2*SET_BITS + 2*4*ENTRY_BITS +: 4*ENTRY_BITS];
-            default: view_entries = set_entries_all[2*SET_BITS + 3*4*ENTRY_BITS +: 4*ENTRY_BITS];
-        endcase
+        view_entries = {4*ENTRY_BITS{1'b0}};
+        for (set_index = 0; set_index < 3; set_index = set_index + 1)
+            for (view_index = 0; view_index < 4; view_index = view_index + 1)
+                view_entries = view_entries | ({4*ENTRY_BITS{entry_select[4*set_index+view_index]}} &
+                               set_entries_all[set_index*SET_BITS + view_index*4*ENTRY_BITS +: 4*ENTRY_BITS]);
     end
 
     wire signed [17:0] x_start   = view_entries[0*ENTRY_BITS +: 18];

@@ -8,6 +8,9 @@ module dpe_plane_stepper_tb;
     localparam GROUPS = 32 / LANES;
     localparam ONE    = 65536;
 
+    // Start to first set, which every tile's cycle count includes once
+    localparam FIRST_SET_CYCLES = 32;
+
     logic                 clk = 1'b0;
     logic                 rst_n = 1'b0;
     logic                 start = 1'b0;
@@ -425,6 +428,10 @@ module dpe_plane_stepper_tb;
 
         if (sets_checked - sets_before != (planes_m1 + 1) * 32 * GROUPS * 4) begin
             $display("FAIL: %s took %0d sets", name, sets_checked - sets_before);
+            errors++;
+        end
+        if (first_valid_cycle - start_cycle > FIRST_SET_CYCLES) begin
+            $display("FAIL: %s took %0d cycles from start to the first set", name, first_valid_cycle - start_cycle);
             errors++;
         end
         if (ready == 100 && gaps != 0) begin
