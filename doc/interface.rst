@@ -8,50 +8,50 @@ the streams is in the specification (``doc/specification.rst``).
 Ports
 -----
 
-======================  ====  =====  ===========  ==================================
-port                    dir   width  clock        use
-======================  ====  =====  ===========  ==================================
-``clk``                 in    1                   core clock, 1.0 GHz
-``s_axil_aclk``         in    1                   AXI4-Lite clock, ``clk`` / 2,
-                                                  rising edges aligned
-``rst_n``               in    1      async        core reset, active low
-``s_axil_aresetn``      in    1      async        AXI4-Lite reset, active low
-``s_axis_pix_tdata``    in    128    clk          pixel stream, 16 pixels a beat
-``s_axis_pix_tvalid``   in    1      clk
-``s_axis_pix_tready``   out   1      clk
-``s_axis_pix_tlast``    in    1      clk          last beat of a tile
-``m_axis_depth_tdata``  out   64     clk          two output pixels a beat
-``m_axis_depth_tvalid`` out   1      clk
-``m_axis_depth_tready`` in    1      clk
-``m_axis_depth_tlast``  out   1      clk          last beat of a tile
-``s_axil_awaddr``       in    12     s_axil_aclk
-``s_axil_awvalid``      in    1      s_axil_aclk
-``s_axil_awready``      out   1      s_axil_aclk
-``s_axil_wdata``        in    32     s_axil_aclk
-``s_axil_wstrb``        in    4      s_axil_aclk  byte enables
-``s_axil_wvalid``       in    1      s_axil_aclk
-``s_axil_wready``       out   1      s_axil_aclk
-``s_axil_bresp``        out   2      s_axil_aclk  always OKAY (0)
-``s_axil_bvalid``       out   1      s_axil_aclk
-``s_axil_bready``       in    1      s_axil_aclk
-``s_axil_araddr``       in    12     s_axil_aclk
-``s_axil_arvalid``      in    1      s_axil_aclk
-``s_axil_arready``      out   1      s_axil_aclk
-``s_axil_rdata``        out   32     s_axil_aclk
-``s_axil_rresp``        out   2      s_axil_aclk  always OKAY (0)
-``s_axil_rvalid``       out   1      s_axil_aclk
-``s_axil_rready``       in    1      s_axil_aclk
-``feat_in_data``        in    256    clk          feature bus from the west
-``feat_in_valid``       in    1      clk
-``feat_in_sideband``    in    8      clk
-``feat_out_data``       out   256    clk          feature bus to the east
-``feat_out_valid``      out   1      clk
-``feat_out_sideband``   out   8      clk
-``scan_en``             in    1      both         scan shift enable
-``scan_mode``           in    1      static       test mode (reset bypass)
-``scan_in``             in    16     both         chain inputs, 0 to 11 on ``clk``
-``scan_out``            out   16     both         chain outputs (low until stitched)
-======================  ====  =====  ===========  ==================================
+========================  ====  =====  ===========  ==================================
+port                      dir   width  clock        use
+========================  ====  =====  ===========  ==================================
+``clk``                   in    1                   core clock, 1.0 GHz
+``s_axil_aclk``           in    1                   AXI4-Lite clock, ``clk`` / 2,
+                                                    rising edges aligned
+``rst_n``                 in    1      async        core reset, active low
+``s_axil_aresetn``        in    1      async        AXI4-Lite reset, active low
+``s_axis_pix_tdata``      in    128    clk          pixel stream, 16 pixels a beat
+``s_axis_pix_tvalid``     in    1      clk
+``s_axis_pix_tready``     out   1      clk
+``s_axis_pix_tlast``      in    1      clk          last beat of a tile
+``m_axis_depth_tdata``    out   64     clk          two output pixels a beat
+``m_axis_depth_tvalid``   out   1      clk
+``m_axis_depth_tready``   in    1      clk
+``m_axis_depth_tlast``    out   1      clk          last beat of a tile
+``s_axil_awaddr``         in    12     s_axil_aclk
+``s_axil_awvalid``        in    1      s_axil_aclk
+``s_axil_awready``        out   1      s_axil_aclk
+``s_axil_wdata``          in    32     s_axil_aclk
+``s_axil_wstrb``          in    4      s_axil_aclk  byte enables
+``s_axil_wvalid``         in    1      s_axil_aclk
+``s_axil_wready``         out   1      s_axil_aclk
+``s_axil_bresp``          out   2      s_axil_aclk  always OKAY (0)
+``s_axil_bvalid``         out   1      s_axil_aclk
+``s_axil_bready``         in    1      s_axil_aclk
+``s_axil_araddr``         in    12     s_axil_aclk
+``s_axil_arvalid``        in    1      s_axil_aclk
+``s_axil_arready``        out   1      s_axil_aclk
+``s_axil_rdata``          out   32     s_axil_aclk
+``s_axil_rresp``          out   2      s_axil_aclk  always OKAY (0)
+``s_axil_rvalid``         out   1      s_axil_aclk
+``s_axil_rready``         in    1      s_axil_aclk
+``feat_in_data``          in    256    clk          feature bus from the west
+``feat_in_valid``         in    1      clk
+``feat_in_sideband``      in    8      clk
+``feat_out_data``         out   256    clk          feature bus to the east
+``feat_out_valid``        out   1      clk
+``feat_out_sideband``     out   8      clk
+``scan_en``               in    1      both         scan shift enable
+``scan_mode``             in    1      static       test mode (reset bypass)
+``scan_in``               in    16     both         chain inputs, 0 to 11 on ``clk``
+``scan_out``              out   16     both         chain outputs (low until stitched)
+========================  ====  =====  ===========  ==================================
 
 Every stream, AXI4-Lite and feature-bus port is registered at the boundary.
 In functional use ``scan_en`` and ``scan_mode`` are held low.
