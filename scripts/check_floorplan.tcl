@@ -453,10 +453,11 @@ proc clock_of {flop} {
 }
 
 # The next scan input or scan output behind a net, through buffers,
-# inverters and lockup latches.
+# inverters and lockup latches. A chain end far from its scan_out pin can
+# take a dozen repeaters.
 proc chain_next {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set following {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
