@@ -8,14 +8,14 @@ SIGNOFF    := signoff run $(CONFIG) -j $(CORES)
 FLOW       := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
 PLACED_DB  := build/flow/3_3_scan.odb
 
-.PHONY: all test ci lint unit model cases bench mutants coverage synth floorplan place check-floorplan \
-        early route signoff views reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean
+.PHONY: all test ci lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
+        early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean
 
 all: place
 
 # What CI runs on every landing
 test: ci
-ci: lint model reset-check bench place check-floorplan early
+ci: lint model reset-check function place check-floorplan early
 
 # RTL and reference model
 lint:
@@ -39,6 +39,9 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only design,coverage --out build/signoff/coverage
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Physical flow
 synth:
