@@ -366,5 +366,64 @@ takes extra reads holds back the divider instead of overwriting a set in use.
 With near-level warps a row takes 16 slots and the divider launches 16
 divisions, so the queue stays full.
 
+Floorplan
+---------
+
+The outline is a 1.3:1 rectangle, wider east-west, sized so that the
+synthesized cells plus the macros fill 47% of the core. With 16,560 um2 of
+cells (run r03) and 18,380 um2 of macros the core needs
+34,940 / 0.47 = 74,340 um2, which at 1.3:1 is 310.9 x 239.1 um. Rounded up to
+whole multiples of 1.08 um (20 sites, 4 rows) with a 1.08 um margin, the core
+is 312.12 x 239.76 um and the die 314.28 x 241.92 um. The outline is fixed
+at RTL freeze, which has not been declared yet.
+
+The macros are placed from the data flow. Every macro's pins lie along its
+left edge on M4, so a macro is placed R0 (pins west) or MY (pins east) and
+never rotated.
+
+================================  ======  ========================================
+macros                            orient  place
+================================  ======  ========================================
+``u_bank0`` over ``u_bank1``      MY      west column, flush west and north, 168
+                                          um tall, pins toward the fetch network
+``u_bank2`` over ``u_bank3``      R0      east column, flush east and north
+``u_state0`` and ``u_state1``     MY, R0  south edge, first facing pair
+``u_state2`` and ``u_state3``     MY, R0  south edge, second facing pair, with the
+                                          sweep logic between the pairs
+``u_ref`` and ``u_diffrows``      MY, R0  north edge in the middle, facing each
+                                          other above the cost unit
+================================  ======  ========================================
+
+Every pin edge keeps 20 um free in front of it, every macro a 10 um halo,
+and no row narrower than 14 um is left, since such rows get no taps. The
+bank columns leave a south band of about 72 um. The feature bus pins sit in its
+lowest 44 um on M4 and M6, bit ``k`` at the same height on the west and
+east edges, so the bus runs straight along the south band past the state
+macros. The stream, AXI4-Lite, clock and reset pins are on the north edge,
+the pixel stream west of the reference buffer and the register file and
+depth stream east of the difference rows. The scan ports are on the south
+edge.
+
+Power
+~~~~~
+
+M1 and M2 carry the followpin rails. A sparse M5 and M6 grid at 10.8 um
+joins them to the M8 and M9 mesh (1.6 um straps at a 25 um pitch), and the
+macros' M4 supply stripes reach M5 through straps at 5.4 um over each macro.
+Signals route on M2 to M7. The SoC feeds each rail from bumps on a 50 um
+pitch over the block, with 16 um pads on the M9 straps. The static drop
+budget is 3% per rail, with each 256x256 macro at 8 mW, each 64x256 and the
+256x64 at 4 mW and the 128x64 at 3 mW.
+
+Clock trees
+~~~~~~~~~~~
+
+Both clocks enter on the north edge. Each has its own tree, and the two are
+balanced to one insertion delay because every path between them is timed as
+a 1 ns path. The SRAM clock pins are left off the tree while it is built
+and are then hung on it at an arrival that keeps the macros' 50 ps input
+hold to a buffer or two per pin. LVT is the flavour of flops and clock
+buffers, and SLVT stays under 32% of the cells.
+
 Design review and the issues found since are listed in
 ``doc/design_review.rst``.
