@@ -200,7 +200,7 @@ foreach net [dict values $tie_nets] {
 foreach chain [lsort -integer [dict keys $chain_flops]] {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [pin_centre $bterm] \
-        -buffer_name scan_input$chain -net_name scan_input$chain
+        -buffer_name scan_input_buffer$chain -net_name scan_input$chain
 }
 
 # Long chain ends get repeaters, then everything is legalized again.
