@@ -83,7 +83,7 @@ cache-lane-slack: place
 
 # Each own check seen to fail on its bad input
 check-cases: place
-	for check in tests/cases/*_bad/run.sh; do bash $$check || exit 1; done
+	for check in tests/cases/*_bad/run.sh tests/cases/floorplan_check/run.sh; do bash $$check || exit 1; done
 
 clean:
 	rm -rf build/*

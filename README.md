@@ -31,6 +31,14 @@ congestion, DRC, LVS, IR drop and power are unmeasured. The shift simulation
 through the chains waits for the final netlist. The design is about 136,000
 placed cells, well above the plan's 50,000 (see below). The RTL is not frozen.
 
+Known weaknesses: the mutant draw of the current RTL leaves one survivor in
+the control logic, the lost reset of `u_cost.sad_valid`. That register is a
+one-cycle pulse whose inputs are themselves reset, so within the four cycles
+that a reset must last it clears by itself, and no bench run can see it; the
+draw still passes (at least 14 of 20 are needed). CI takes about 40 minutes,
+twice its aim, because synthesis and placement of 130,000 cells and the
+mutant draw dominate.
+
 ## Targets and results
 
 Figures come from run r03 (commit a58516c) unless the row says otherwise;
