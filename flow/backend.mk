@@ -1,0 +1,45 @@
+# Clock trees, routing and GDS of rhinestone_dpe, after scan stitching
+# (included by flow/Makefile, whose stamps, logs and stage macro it uses)
+
+ROUTE_CORES ?= 8
+
+BACKEND := $(COMMON) flow/timing.tcl
+
+# Stage inputs
+INPUTS_cts     = $(FLOW_BUILD)/3_3_scan.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/cts.tcl
+INPUTS_groute  = $(FLOW_BUILD)/4_2_cts.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/global_route.tcl
+INPUTS_droute  = $(FLOW_BUILD)/5_1_global_route.odb $(COMMON) flow/detail_route.tcl
+INPUTS_finish  = $(FLOW_BUILD)/5_2_detail_route.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/finish.tcl
+
+FINAL_VIEWS := $(addprefix $(FLOW_BUILD)/6_final.,odb def v spef)
+
+.PHONY: cts route final scan-shift-check
+
+cts: $(FLOW_BUILD)/4_2_cts.odb
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+final: $(FLOW_BUILD)/6_final.gds
+
+# Clock trees
+$(FLOW_BUILD)/4_2_cts.odb: $(STAMPS)/cts.sha
+	$(call openroad_stage,cts)
+
+# Routing
+$(FLOW_BUILD)/5_1_global_route.odb: $(STAMPS)/groute.sha
+	$(call openroad_stage,global_route)
+
+# The router alone runs on more threads, and private keeps the setting
+# from the stages before it.
+$(FLOW_BUILD)/5_2_detail_route.odb: private FLOW_CORES = $(ROUTE_CORES)
+$(FLOW_BUILD)/5_2_detail_route.odb: $(STAMPS)/droute.sha
+	$(call openroad_stage,detail_route)
+
+# Fill, final views and GDS
+$(FLOW_BUILD)/6_final.gds: $(STAMPS)/finish.sha
+	@rm -f $(FINAL_VIEWS)
+	$(call openroad_stage,finish)
+
+$(FINAL_VIEWS): $(FLOW_BUILD)/6_final.gds
+
+# Shift through every chain of the final netlist
+scan-shift-check: $(FLOW_BUILD)/6_final.v
+	@FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_check.sh $(FLOW_BUILD)/6_final.v

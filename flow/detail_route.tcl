@@ -1,0 +1,24 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $build_dir/5_1_global_route.odb
+if {![grt::have_routes]} {
+    error "5_1_global_route.odb holds no global routes"
+}
+
+# The router reads the guides of global routing and keeps to its layers.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+
+# Violations left by the router
+set violations 0
+if {[file exists $build_dir/reports/route_drc.rpt]} {
+    set file [open $build_dir/reports/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+puts "detailed route: $violations violations left"
+
+check_supplies
+write_db $build_dir/5_2_detail_route.odb

@@ -1,0 +1,42 @@
+# Slow and fast corners for the stages after placement
+
+source [file join [file dirname [info script]] checks.tcl]
+
+# open.tcl has read the slow libraries into the one default scene. The fast
+# ones are read beside them, and each corner becomes a scene of its own
+# (ss for setup, ff for hold), because this OpenSTA refuses define_corners
+# once a library is read.
+proc corner_libraries {corner} {
+    global platform_dir vt_flavours sram_masters
+    set files {}
+    foreach flavour $vt_flavours {
+        foreach group [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                            OA_${flavour}_${corner}_nldm_211120.lib.gz SEQ_${flavour}_${corner}_nldm_220123.lib \
+                            SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz] {
+            lappend files $platform_dir/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    # The SRAMs have a typical view only, which serves both corners.
+    foreach macro $sram_masters {
+        lappend files $platform_dir/lib/NLDM/$macro.lib
+    }
+    return $files
+}
+
+foreach file [corner_libraries FF] {
+    if {![string match *fake* $file]} {
+        read_liberty $file
+    }
+}
+define_scene ss -mode default -liberty [corner_libraries SS]
+define_scene ff -mode default -liberty [corner_libraries FF]
+
+# Worst and total slack over both scenes (setup binds at ss, hold at ff)
+proc timing_summary {stage} {
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    return [format "%s: setup WNS %.1f ps TNS %.0f ps, hold WNS %.1f ps TNS %.0f ps" \
+        $stage $setup_wns $setup_tns $hold_wns $hold_tns]
+}

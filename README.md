@@ -27,7 +27,12 @@ stitched. The placed functional worst slack at SS is -2.6 ps (run r03), within
 
 Open, and not signed off: the clock trees, hold repair, routing, the GDS and
 the whole `signoff run` have not been made yet, so timing after the tree,
-congestion, DRC, LVS, IR drop and power are unmeasured. The shift simulation
+congestion, DRC, LVS, IR drop and power are unmeasured. The back-end stages
+are written (`flow/backend.mk` with `cts.tcl`, `global_route.tcl`,
+`detail_route.tcl`, `finish.tcl`, and `scripts/scan_shift_check.sh`) and the
+tree stage has been brought up on a copy of the placed database, but they
+are not yet included in `flow/Makefile` or CI, and no run has reached
+routing. The shift simulation
 through the chains waits for the final netlist. The design is about 136,000
 placed cells, well above the plan's 50,000 (see below). The RTL is not frozen.
 
