@@ -7,9 +7,12 @@ CORES      ?= 4
 SIGNOFF    := signoff run $(CONFIG) -j $(CORES)
 FLOW       := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
 PLACED_DB  := build/flow/3_3_scan.odb
+FINAL_DB   := build/flow/6_final.odb
+CHECKED_DB ?= $(PLACED_DB)
 
 .PHONY: all test ci lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
-        early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean
+        early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean \
+        cts route final signoff signoff-checks scan-shift-check
 
 all: place
 
@@ -56,6 +59,15 @@ place:
 check-floorplan:
 	$(FLOW) check-floorplan
 
+cts:
+	$(FLOW) cts
+
+route:
+	$(FLOW) route
+
+final:
+	$(FLOW) final
+
 early: place
 	$(SIGNOFF) --early $(PLACED_DB) --out build/signoff/early
 
@@ -69,17 +81,45 @@ reset-check-gate:
 	bash scripts/reset_x_check.sh build/flow/1_synth.v
 
 cell-classes: place
-	DPE_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/cell_classes.tcl
+	DPE_DB=$(CHECKED_DB) $(OPENROAD_CHECK) scripts/cell_classes.tcl
 
 slvt-share: place
-	DPE_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/slvt_share.tcl
+	DPE_DB=$(CHECKED_DB) $(OPENROAD_CHECK) scripts/slvt_share.tcl
 
 utilization: place
-	DPE_DB=$(PLACED_DB) DPE_NETLIST=build/flow/1_synth.v $(OPENROAD_CHECK) scripts/utilization.tcl
+	DPE_DB=$(CHECKED_DB) DPE_NETLIST=build/flow/1_synth.v $(OPENROAD_CHECK) scripts/utilization.tcl
 
 cache-lane-slack: place
 	mkdir -p build/checks
-	DPE_DB=$(PLACED_DB) DPE_REPORT=build/checks/cache_lane_slack.txt $(OPENROAD_CHECK) scripts/cache_lane_slack.tcl
+	DPE_DB=$(CHECKED_DB) DPE_REPORT=build/checks/cache_lane_slack.txt $(OPENROAD_CHECK) scripts/cache_lane_slack.tcl
+
+scan-shift-check:
+	bash scripts/scan_shift_check.sh build/flow/6_final.v
+
+# Sign-off of the routed level
+# The whole command first, then the own checks on the final database. Each
+# own check runs even when an earlier one fails, and the target fails if any
+# of them did.
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: final
+	@failed=0; \
+	for check in scan-shift-check reset-check reset-check-gate slvt-share utilization cell-classes; do \
+	    $(MAKE) --no-print-directory CHECKED_DB=$(FINAL_DB) $$check || failed=1; \
+	done; \
+	python3 -c 'import sys, tomllib; \
+	    built = tomllib.load(open("build/flow/reports/power_sources.toml", "rb"))["power"]["sources"]; \
+	    used = tomllib.load(open("$(CONFIG)", "rb"))["power"]["sources"]; \
+	    print("power sources: " + ("match the power grid" if built == used else "FAIL, differ from the power grid")); \
+	    sys.exit(built != used)' || failed=1; \
+	mkdir -p build/checks; \
+	DPE_DB=$(FINAL_DB) DPE_SPEF=build/flow/6_final.spef DPE_REPORT=build/checks/cache_lane_slack_final.txt \
+	    $(OPENROAD_CHECK) scripts/cache_lane_slack.tcl || failed=1; \
+	exit $$failed
 
 # Each own check seen to fail on its bad input
 check-cases: place

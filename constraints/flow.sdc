@@ -8,11 +8,14 @@ source [file join [file dirname [info script]] rhinestone_dpe.sdc]
 # and gives their setup the ten core cycles of a shift period. Without this
 # the 19,000-load scan enable tree is timed at 1 ns and buries the
 # functional paths. The sign-off modes hold both ports by case analysis
-# and never read this file.
+# and never read this file. The ports carry input delays on both clocks,
+# so the hold multipliers count capture periods (-end), like the setup ones.
+# Counted in launch periods, a clk input into an AXI4-Lite register would
+# be held to 4 ns.
 set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
-set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
+set_multicycle_path -hold -end 9 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
 set_multicycle_path -setup 5 -from [get_ports {scan_en scan_mode}] -to [get_clocks axil_clk]
-set_multicycle_path -hold 4 -from [get_ports {scan_en scan_mode}] -to [get_clocks axil_clk]
+set_multicycle_path -hold -end 4 -from [get_ports {scan_en scan_mode}] -to [get_clocks axil_clk]
 
 # Reset bypass
 # In scan mode the reset pins reach the AXI4-Lite and stream handshakes

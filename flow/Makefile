@@ -108,3 +108,6 @@ check-floorplan: $(FLOW_CHECKED) $(FLOW_BUILD)/2_4_pdn.odb
 
 test-floorplan-check: $(FLOW_BUILD)/3_2_detail.odb $(FLOW_BUILD)/2_4_pdn.odb
 	@FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) tests/cases/floorplan_check/run.sh
+
+# Clock trees, routing and GDS
+include flow/backend.mk

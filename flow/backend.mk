@@ -6,7 +6,8 @@ ROUTE_CORES ?= 8
 BACKEND := $(COMMON) flow/timing.tcl
 
 # Stage inputs
-INPUTS_cts     = $(FLOW_BUILD)/3_3_scan.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/cts.tcl
+INPUTS_tree    = $(FLOW_BUILD)/3_3_scan.odb constraints/rhinestone_dpe.sdc $(BACKEND) flow/clock_tree.tcl flow/cts.tcl
+INPUTS_cts     = $(FLOW_BUILD)/4_1_tree.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/clock_tree.tcl flow/cts_repair.tcl
 INPUTS_groute  = $(FLOW_BUILD)/4_2_cts.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/global_route.tcl
 INPUTS_droute  = $(FLOW_BUILD)/5_1_global_route.odb $(COMMON) flow/detail_route.tcl
 INPUTS_finish  = $(FLOW_BUILD)/5_2_detail_route.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/finish.tcl
@@ -19,9 +20,12 @@ cts: $(FLOW_BUILD)/4_2_cts.odb
 route: $(FLOW_BUILD)/5_2_detail_route.odb
 final: $(FLOW_BUILD)/6_final.gds
 
-# Clock trees
-$(FLOW_BUILD)/4_2_cts.odb: $(STAMPS)/cts.sha
+# Clock trees, then timing repair on them
+$(FLOW_BUILD)/4_1_tree.odb: $(STAMPS)/tree.sha
 	$(call openroad_stage,cts)
+
+$(FLOW_BUILD)/4_2_cts.odb: $(STAMPS)/cts.sha
+	$(call openroad_stage,cts_repair)
 
 # Routing
 $(FLOW_BUILD)/5_1_global_route.odb: $(STAMPS)/groute.sha

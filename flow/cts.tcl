@@ -1,53 +1,18 @@
-# Clock trees for clk and axil_clk, then timing repair at both corners
+# Clock trees for clk and axil_clk
 
 source [file join [file dirname [info script]] timing.tcl]
 
 read_db $build_dir/3_3_scan.odb
-read_constraints $::env(DPE_SDC)
+# The tree needs only the clocks, so it reads the common constraints
+# without the flow's exceptions, and does not run again when those change.
+read_constraints [file join [file dirname $::env(DPE_SDC)] rhinestone_dpe.sdc]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc location_of {iterm} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc is_register {inst} {
-    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-proc input_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
+source [file join [file dirname [info script]] clock_tree.tcl]
 # SRAM clock pins
 # The tree builder would put the ten SRAM clock pins on a tree of their own,
 # clocked well apart from the registers that feed them. They are taken off
@@ -108,55 +73,6 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Tree of one clock
-# Walks the ungated part of the tree from the port. Every net there is a
-# place where a branch can be hung. A branch is a clock gate with all it
-# clocks, or a tree buffer that drives registers, and its root is the pin
-# where it takes the clock.
-proc gated_registers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-            lappend found [$inst findITerm CLK]
-        } elseif {[set output [output_of $inst]] ne "NULL"} {
-            lappend found {*}[gated_registers [$output getNet]]
-        }
-    }
-    return $found
-}
-
-proc clock_tree {port} {
-    set block [ord::get_db_block]
-    set nets {}
-    set branches {}
-    set pending [list [[$block findBTerm $port] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend nets $net
-        set registers {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[is_register $inst]} {
-                lappend registers [$inst findITerm CLK]
-            } elseif {[string match ICG* $master]} {
-                lappend branches [list $iterm [gated_registers [[output_of $inst] getNet]]]
-            } elseif {[set output [output_of $inst]] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        if {[llength $registers] && $driver ne ""} {
-            lappend branches [list [input_of [$driver getInst]] $registers]
-        }
-    }
-    return [list $nets $branches]
-}
-
 proc register_mean {port scene} {
     update_arrivals
     lassign [clock_tree $port] nets branches
@@ -201,7 +117,7 @@ proc downstream_nets {inst} {
         set pending [lrange $pending 1 end]
         dict set found $net 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![is_register [$iterm getInst]] && [set next [output_of [$iterm getInst]]] ne "NULL"} {
+            if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]] && [set next [output_of [$iterm getInst]]] ne "NULL"} {
                 lappend pending [$next getNet]
             }
         }
@@ -248,13 +164,13 @@ proc hang {root now target delay points reach taken_name} {
 
 # Branch balancing
 # The tree builder hangs clock gates at points that it estimates, and the
-# branches of clk came out up to 90 ps apart. A branch that misses the target
-# by more than the tolerance is corrected: an early one gets delay buffers in
-# front of its root, and a late one is hung on an earlier net nearby when the
-# tree has one. Every arrival is measured before the first change, because
-# each change makes the timer start again.
-set tolerance 20.0
-set reach 25.0
+# branches of clk came out up to 100 ps apart at ss. Scan chains run between
+# neighbours of different branches, so that spread took some 20,000 hold
+# buffers. Every branch is therefore brought up to the latest one with delay
+# buffers in front of its root. The first buffer measures the step, and each
+# branch gets the whole number of steps nearest its gap. All arrivals are
+# measured before the first change, because each change makes the timer
+# start again.
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 0.0
 set delay_buffers 0
@@ -265,39 +181,32 @@ proc delay_buffer_at {root} {
     incr delay_buffers
 }
 
-proc balance {port target} {
-    global tolerance reach delay_step
+proc branch_means {port} {
     update_arrivals
     lassign [clock_tree $port] nets branches
-    set points [hang_points $nets]
-    set early {}
-    set late {}
+    set found {}
     foreach branch $branches {
         lassign $branch root registers
         set times {}
         foreach register $registers {
             lappend times [arrival $register ss]
         }
-        set now [arrival $root ss]
-        set offset [expr {[mean $times] - $target}]
-        if {$offset < -$tolerance} {
-            lappend early [list $root $now [expr {-$offset}]]
-        } elseif {$offset > $tolerance} {
-            lappend late [list $root $now [expr {[mean $times] - $now}]]
+        lappend found [list $root [arrival $root ss] [mean $times]]
+    }
+    return $found
+}
+
+proc balance {port target} {
+    global delay_step
+    set early {}
+    foreach branch [branch_means $port] {
+        lassign $branch root now time
+        if {$time < $target} {
+            lappend early [list $root $now [expr {$target - $time}]]
         }
     }
-
-    set hung 0
-    set taken {}
-    foreach branch $late {
-        lassign $branch root now delay
-        incr hung [hang $root $now $target $delay $points $reach taken]
-    }
-    estimate_parasitics -placement
-
-    # The first delay buffer measures the step that sets the count for the
-    # others.
     set buffers 0
+    set branches 0
     foreach branch $early {
         lassign $branch root now gap
         if {$delay_step == 0.0} {
@@ -313,9 +222,20 @@ proc balance {port target} {
             delay_buffer_at $root
             incr buffers
         }
+        if {$count} {
+            incr branches
+        }
     }
     estimate_parasitics -placement
-    return [list [llength $early] $buffers [llength $late] $hung]
+    return [list $branches $buffers]
+}
+
+proc latest_branch {port} {
+    set latest 0.0
+    foreach branch [branch_means $port] {
+        set latest [expr {max($latest, [lindex $branch 2])}]
+    }
+    return $latest
 }
 
 proc spread_of {port scene} {
@@ -337,8 +257,8 @@ foreach port [list $core_port $axil_port] {
         {*}[lmap index {0 2 1} {lindex [spread_of $port ss] $index}]]
 }
 
-set target [register_mean $core_port ss]
-puts [format "clk: %d early branches took %d delay buffers, %d late ones, %d hung earlier" {*}[balance $core_port $target]]
+set target [latest_branch $core_port]
+puts [format "clk: %d branches took %d delay buffers to reach %.0f ps at ss" {*}[balance $core_port $target] $target]
 
 # Two trees
 # Paths between clk and axil_clk are timed at one core period, so both trees
@@ -375,7 +295,7 @@ if {$core_mean - $axil_mean > 10.0} {
 puts [format "%d buffers at the axil_clk root, means %.0f and %.0f ps at ss" $root_buffers $core_mean [register_mean $axil_port ss]]
 
 set target [register_mean $core_port ss]
-puts [format "axil_clk: %d early branches took %d delay buffers, %d late ones, %d hung earlier" {*}[balance $axil_port $target]]
+puts [format "axil_clk: %d branches took %d delay buffers to reach %.0f ps at ss" {*}[balance $axil_port $target] $target]
 
 # SRAM clocks
 # Each SRAM gets a buffer in front of its clock pins, hung where the clock
@@ -465,53 +385,4 @@ foreach {iterm net} $sram_pins {
 close $report
 puts [exec cat $build_dir/reports/clock_tree.txt]
 
-# The tree takes a quarter of an hour to build and balance, so it is kept
-# for reruns of the repair below.
 write_db $build_dir/4_1_tree.odb
-
-# Timing repair
-# Port budgets count from the registers' mean arrival once the tree exists,
-# so the constraints are read again with clock_tree_built set.
-set ::clock_tree_built 1
-read_constraints $::env(DPE_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts [timing_summary "before repair"]
-
-# The hold margin covers the extraction after routing, which reads a few ps
-# worse at ff than the placement estimate.
-repair_design
-repair_timing -setup -skip_last_gasp -max_passes 10
-repair_timing -hold -hold_margin 15
-
-# Trunks
-# Nets of the ungated trees that drive further tree cells are routed at
-# double width and spacing, to halve their resistance and coupling.
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunks 0
-foreach port [list $core_port $axil_port] {
-    lassign [clock_tree $port] nets branches
-    foreach net $nets {
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![is_register [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
-                set leaf 0
-            }
-        }
-        if {!$leaf && ![llength [$net getBTerms]]} {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-            incr trunks
-        }
-    }
-}
-puts "$trunks clock trunk nets at double width and spacing"
-
-detailed_placement
-check_placement -verbose
-global_connect
-check_supplies
-check_constraints
-estimate_parasitics -placement
-puts [timing_summary "after repair"]
-
-write_db $build_dir/4_2_cts.odb

@@ -60,9 +60,10 @@ foreach flavour $vt_flavours {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[string map {VT {}} $flavour]_220121a.gds
 }
 set ::env(GDS_ALLOW_EMPTY) {fake(ram|regfile).*}
+file mkdir $build_dir/logs
 exec klayout -zz -rd design_name=rhinestone_dpe -rd in_def=$build_dir/6_final.def -rd in_files=[join $gds_files] \
     -rd seal_file= -rd out_file=$build_dir/6_merged.gds -rd tech_file=$build_dir/klayout.lyt -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py >& $build_dir/logs_gds_merge.txt
+    -r $::env(FLOW_HOME)/util/def2stream.py >& $build_dir/logs/gds_merge.log
 
 # Pins
 # The DEF's pins land on the pin datatype (251), which the DRC deck does not

@@ -18,14 +18,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Capacity
-# M2 and M3 lose tracks to cell pin access and the M1 and M2 rails, so they
-# keep more in reserve than the upper layers. The feature bus takes most of
-# M4 and M6 in the south band, which is why those keep the least.
-set_global_routing_layer_adjustment M2 0.50
+# The overflow is horizontal, in the south band beside the sweep state
+# macros, while M5 and M7 stay below 30% used. The horizontal layers keep
+# less in reserve than the vertical ones, and M2 the most, for pin access.
+set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
 
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
@@ -73,15 +73,15 @@ foreach {name box} $regions {
                 if {$y < $bottom - 0.01 || $y >= $top} continue
                 set cell_capacity [$grid getCapacity $layer $i $j]
                 set cell_usage [$grid getUsage $layer $i $j]
-                incr demand $cell_usage
-                incr capacity $cell_capacity
+                set demand [expr {$demand + $cell_usage}]
+                set capacity [expr {$capacity + $cell_capacity}]
                 if {$cell_capacity > 0} {
                     set fullest [expr {max($fullest, double($cell_usage) / $cell_capacity)}]
                 }
             }
         }
         set usage [expr {$capacity ? 100.0 * $demand / $capacity : 0.0}]
-        puts $report [format "%-22s %-5s %10d %10d %7.1f%% %7.1f%%" $name $layer_name $demand $capacity $usage [expr {100.0 * $fullest}]]
+        puts $report [format "%-22s %-5s %10.0f %10.0f %7.1f%% %7.1f%%" $name $layer_name $demand $capacity $usage [expr {100.0 * $fullest}]]
     }
 }
 close $report
@@ -95,7 +95,7 @@ puts [timing_summary "global route, before repair"]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 

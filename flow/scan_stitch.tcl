@@ -60,44 +60,74 @@ proc clock_port {iterm} {
 }
 
 # Scan flops by clock domain
-# Every SDFH is a scan flop here, because scan_swap made all of them and
-# left only the reset synchronizers' first stages as they were.
+# Every SDFH is a scan flop here. The reset synchronizers' first stages
+# have an asynchronous reset and no scan twin, so no chain can end on one.
 set domain_flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set name [string map {. /} [$inst getName]]
-    foreach pattern $scan_excluded {
-        if {[string match $pattern $name] && [string match DFFASR* [[$inst getMaster] getName]]} {
-            error "$name is a synchronizer's first stage but was swapped to a scan flop"
-        }
-    }
     dict lappend domain_flops [clock_port [$inst findITerm CLK]] $inst
 }
 
-# Chain order
-# Each domain's flops are walked in a snake through horizontal bands, east
-# in even bands and west in odd ones, and the walk is cut into chains of
-# equal length. Bands two flop pitches high keep neighbours in a chain close.
-proc snake {flops} {
-    set points {}
-    foreach flop $flops {
-        lappend points [concat [centre_of $flop] [list $flop]]
+# The clock gate behind a clock pin, or none for an ungated flop.
+proc clock_gate_of {iterm} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
     }
-    set ys [lsort -real -index 1 $points]
-    set xs [lsort -real -index 0 $points]
+    return ""
+}
+
+# Chain order
+# Items are walked in a snake through horizontal bands, east in even bands
+# and west in odd ones. Bands two item pitches high keep neighbours close.
+proc snake {items} {
+    set ys [lsort -real -index 1 $items]
+    set xs [lsort -real -index 0 $items]
     set bottom [lindex $ys 0 1]
     set width [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
     set height [expr {[lindex $ys end 1] - $bottom}]
-    set band [expr {max(1.0, 2.0 * sqrt($width * $height / [llength $flops]))}]
+    set band [expr {max(1.0, 2.0 * sqrt($width * $height / [llength $items]))}]
     set keyed {}
-    foreach point $points {
-        lassign $point x y flop
+    foreach item $items {
+        lassign $item x y payload
         set row [expr {int(($y - $bottom) / $band)}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $payload]
     }
     set order {}
     foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
         lappend order [lindex $item 2]
+    }
+    return $order
+}
+
+# A domain's flops are taken one clock gate at a time, so that neighbours
+# in a chain share their clock branch and scan shift needs few hold
+# buffers. The gates follow a snake through their centres, and the flops
+# of each gate a snake of their own. The walk is then cut into chains of
+# equal length.
+proc domain_order {flops} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [clock_gate_of [$flop findITerm CLK]] [concat [centre_of $flop] [list $flop]]
+    }
+    set centres {}
+    dict for {gate members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 0]}]
+            set y [expr {$y + [lindex $member 1]}]
+        }
+        lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $gate]
+    }
+    set order {}
+    foreach gate [snake $centres] {
+        set members [dict get $groups $gate]
+        if {[llength $members] == 1} {
+            lappend order [lindex $members 0 2]
+        } else {
+            lappend order {*}[snake $members]
+        }
     }
     return $order
 }
@@ -108,7 +138,7 @@ foreach {clock chains} $scan_chains {
     if {![dict exists $domain_flops $port]} {
         error "no scan flops on $port"
     }
-    set order [snake [dict get $domain_flops $port]]
+    set order [domain_order [dict get $domain_flops $port]]
     dict unset domain_flops $port
     set count [llength $chains]
     set base [expr {[llength $order] / $count}]

@@ -22,7 +22,17 @@ if {![file exists $database]} {
     give_up "$database does not exist"
 }
 
-# Design at the slow corner, func mode, parasitics from placement
+# Design at the slow corner, func mode
+# A routed database comes with its SPEF (DPE_SPEF) and a built clock tree.
+# Otherwise parasitics are estimated from placement with ideal clocks.
+set spef ""
+if {[info exists ::env(DPE_SPEF)]} {
+    set spef $::env(DPE_SPEF)
+    if {![file exists $spef]} {
+        give_up "$spef does not exist"
+    }
+    set ::clock_tree_built 1
+}
 if {![info exists ::env(DPE_BUILD)]} {
     set ::env(DPE_BUILD) build/checks/cache_lane
 }
@@ -44,7 +54,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$unplaced} {
     give_up "$unplaced instances of $database are not placed"
 }
-estimate_parasitics -placement
+if {$spef eq ""} {
+    estimate_parasitics -placement
+    set parasitics "parasitics estimated from placement"
+} else {
+    set_propagated_clock [all_clocks]
+    if {[catch {read_spef $spef} message]} {
+        give_up $message
+    }
+    set parasitics "parasitics from $spef, propagated clocks"
+}
 
 # One register stage forward from a set of instances, as endpoint pins and
 # their slack in ps. Only pins and numbers are kept, because a PathEnd does
@@ -149,7 +168,7 @@ foreach bank $banks {
 # Report
 set lines {}
 lappend lines "Setup slack from window bank to lane at the slow corner (SS), func mode with OCV derates"
-lappend lines "Database $database, parasitics estimated from placement"
+lappend lines "Database $database, $parasitics"
 lappend lines "Worst slack in ps over every register stage from u_cache/u_bankB/u_macro to the registers of u_fetch/lane_gen\[K\]"
 lappend lines ""
 set header [format "%-8s" bank]

@@ -56,6 +56,8 @@ rm -f "$work"/*.lib
 # Each chain is traced in the netlist from scan_in[k] through buffers and
 # inverters to an SI pin, then from that flop's QN to the next, until it
 # reaches a scan output. A chain's polarity counts QN and every inverter.
+# Every SDFH must lie on a chain. Two swapped SI nets in one chain leave a
+# loop of flops that no chain reaches, and the rest still shifts cleanly.
 # The bench runs both clocks at the shift period with scan_en and scan_mode
 # high and the resets inactive. Every chain shifts its own pseudo-random
 # pattern, and what leaves a chain of length L after cycle c + L - 1 must
@@ -124,6 +126,7 @@ def follow(net):
     return found
 
 chains = []
+chained = set()
 failed = False
 for index in range(16):
     found = follow(net_of('scan_in[%d]' % index))
@@ -131,6 +134,7 @@ for index in range(16):
     inversions = 0
     while len(found) == 1 and found[0][0] == 'flop' and length <= len(cells):
         kind, instance, extra = found[0]
+        chained.add(instance)
         length += 1
         inversions += extra + 1
         found = follow(cells[instance][1].get('QN', ''))
@@ -146,10 +150,20 @@ for index in range(16):
 if failed:
     sys.exit(1)
 
+scan_flops = {instance for instance, (master, _) in cells.items() if master.startswith('SDFH')}
+unchained = sorted(scan_flops - chained)
+if unchained:
+    print('scan_shift: %d of %d scan flops are on no chain, %s among them'
+          % (len(unchained), len(scan_flops), unchained[0]))
+    sys.exit(1)
+print('scan_shift: %d scan flops, all on the 16 chains' % len(scan_flops))
+
 cycles = 2 * max(length for _, length, _ in chains) + 64
 bench = open(work + '/scan_shift_tb.v', 'w')
-bench.write("""module scan_shift_tb;
+bench.write("""`timescale 1ns/1ps
+module scan_shift_tb;
   localparam integer CYCLES = %d;
+  localparam real HALF_PERIOD = 5.0;
   reg clock = 0;
   reg [15:0] scan_in = 0;
   wire [15:0] scan_out;
@@ -177,8 +191,8 @@ bench.write("""    for (chain = 0; chain < 16; chain = chain + 1)
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       for (chain = 0; chain < 16; chain = chain + 1)
         scan_in[chain] = pattern[chain][cycle];
-      #5 clock = 1;
-      #5 clock = 0;
+      #(HALF_PERIOD) clock = 1;
+      #(HALF_PERIOD) clock = 0;
       for (chain = 0; chain < 16; chain = chain + 1)
         if (cycle + 1 >= length[chain] &&
             scan_out[chain] !== (pattern[chain][cycle + 1 - length[chain]] ^ inverted[chain])) begin
@@ -222,12 +236,16 @@ EOF
 done
 
 # Compile and run
+# The model is compiled without C++ optimization, because gcc spends
+# minutes on its 90 MB of C++ and the shift runs in under a second anyway.
 start=$(date +%s)
-timeout $limit verilator --binary --timing -O1 -j 4 --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
+timeout $limit verilator --binary --timing -O1 -j 4 --timescale 1ns/1ps --top-module scan_shift_tb \
+    -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -Wno-fatal -Wno-lint -Wno-style \
     -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY -Wno-LATCH --Mdir "$work/obj" \
     "$work/scan_shift_tb.v" "$work/cells.v" "$work/physical.v" $models "$netlist" > "$work/compile.log" 2>&1
 status=$?
 compiled=$(date +%s)
+[ $status -eq 124 ] && fail "verilator timed out after $limit s"
 if [ $status -ne 0 ]; then
     grep -i '%error' "$work/compile.log" | head -20
     fail "verilator exited with $status"
@@ -238,6 +256,7 @@ status=$?
 finished=$(date +%s)
 grep '^scan_shift:' "$work/sim.log"
 echo "scan_shift: compile $((compiled - start)) s, simulation $((finished - compiled)) s, log in $work"
+[ $status -eq 124 ] && fail "the simulation timed out after $limit s"
 [ $status -eq 0 ] || fail "the simulation exited with $status"
 
 rows=$(grep -c '^scan_shift: chain [0-9]* length' "$work/sim.log")

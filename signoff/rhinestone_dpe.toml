@@ -2,6 +2,10 @@
 include = "signoff/rhinestone_dpe.limits.toml"
 design = "design.json"
 
+# A flat level of about 140,000 cells runs the tools well past their usual
+# times, above all the gate-level workload and the DRC deck.
+patience = 4
+
 # s_axil_aclk is clk divided by two outside the block, rising edges aligned,
 # so paths between the two clocks are synchronous.
 related_clocks = [["clk", "axil_clk"]]
@@ -56,3 +60,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Bump feed points
+# Written by flow/pdn.tcl into build/flow/reports/power_sources.toml and
+# copied here. Each rail's bumps sit on a 50 um pitch, 16 um pads centred on
+# every other M9 strap of the rail, with three points along the strap under
+# each pad. make signoff compares the two.
+[power]
+sources.VDD = [["M9", 19.830, 19.000], ["M9", 19.830, 25.000], ["M9", 19.830, 31.000], ["M9", 19.830, 69.000], ["M9", 19.830, 75.000], ["M9", 19.830, 81.000], ["M9", 19.830, 119.000], ["M9", 19.830, 125.000], ["M9", 19.830, 131.000], ["M9", 19.830, 169.000], ["M9", 19.830, 175.000], ["M9", 19.830, 181.000], ["M9", 19.830, 219.000], ["M9", 19.830, 225.000], ["M9", 19.830, 231.000], ["M9", 69.830, 19.000], ["M9", 69.830, 25.000], ["M9", 69.830, 31.000], ["M9", 69.830, 69.000], ["M9", 69.830, 75.000], ["M9", 69.830, 81.000], ["M9", 69.830, 119.000], ["M9", 69.830, 125.000], ["M9", 69.830, 131.000], ["M9", 69.830, 169.000], ["M9", 69.830, 175.000], ["M9", 69.830, 181.000], ["M9", 69.830, 219.000], ["M9", 69.830, 225.000], ["M9", 69.830, 231.000], ["M9", 119.830, 19.000], ["M9", 119.830, 25.000], ["M9", 119.830, 31.000], ["M9", 119.830, 69.000], ["M9", 119.830, 75.000], ["M9", 119.830, 81.000], ["M9", 119.830, 119.000], ["M9", 119.830, 125.000], ["M9", 119.830, 131.000], ["M9", 119.830, 169.000], ["M9", 119.830, 175.000], ["M9", 119.830, 181.000], ["M9", 119.830, 219.000], ["M9", 119.830, 225.000], ["M9", 119.830, 231.000], ["M9", 169.830, 19.000], ["M9", 169.830, 25.000], ["M9", 169.830, 31.000], ["M9", 169.830, 69.000], ["M9", 169.830, 75.000], ["M9", 169.830, 81.000], ["M9", 169.830, 119.000], ["M9", 169.830, 125.000], ["M9", 169.830, 131.000], ["M9", 169.830, 169.000], ["M9", 169.830, 175.000], ["M9", 169.830, 181.000], ["M9", 169.830, 219.000], ["M9", 169.830, 225.000], ["M9", 169.830, 231.000], ["M9", 219.830, 19.000], ["M9", 219.830, 25.000], ["M9", 219.830, 31.000], ["M9", 219.830, 69.000], ["M9", 219.830, 75.000], ["M9", 219.830, 81.000], ["M9", 219.830, 119.000], ["M9", 219.830, 125.000], ["M9", 219.830, 131.000], ["M9", 219.830, 169.000], ["M9", 219.830, 175.000], ["M9", 219.830, 181.000], ["M9", 219.830, 219.000], ["M9", 219.830, 225.000], ["M9", 219.830, 231.000], ["M9", 269.830, 19.000], ["M9", 269.830, 25.000], ["M9", 269.830, 31.000], ["M9", 269.830, 69.000], ["M9", 269.830, 75.000], ["M9", 269.830, 81.000], ["M9", 269.830, 119.000], ["M9", 269.830, 125.000], ["M9", 269.830, 131.000], ["M9", 269.830, 169.000], ["M9", 269.830, 175.000], ["M9", 269.830, 181.000], ["M9", 269.830, 219.000], ["M9", 269.830, 225.000], ["M9", 269.830, 231.000]]
+sources.VSS = [["M9", 7.330, 44.000], ["M9", 7.330, 50.000], ["M9", 7.330, 56.000], ["M9", 7.330, 94.000], ["M9", 7.330, 100.000], ["M9", 7.330, 106.000], ["M9", 7.330, 144.000], ["M9", 7.330, 150.000], ["M9", 7.330, 156.000], ["M9", 7.330, 194.000], ["M9", 7.330, 200.000], ["M9", 7.330, 206.000], ["M9", 57.330, 44.000], ["M9", 57.330, 50.000], ["M9", 57.330, 56.000], ["M9", 57.330, 94.000], ["M9", 57.330, 100.000], ["M9", 57.330, 106.000], ["M9", 57.330, 144.000], ["M9", 57.330, 150.000], ["M9", 57.330, 156.000], ["M9", 57.330, 194.000], ["M9", 57.330, 200.000], ["M9", 57.330, 206.000], ["M9", 107.330, 44.000], ["M9", 107.330, 50.000], ["M9", 107.330, 56.000], ["M9", 107.330, 94.000], ["M9", 107.330, 100.000], ["M9", 107.330, 106.000], ["M9", 107.330, 144.000], ["M9", 107.330, 150.000], ["M9", 107.330, 156.000], ["M9", 107.330, 194.000], ["M9", 107.330, 200.000], ["M9", 107.330, 206.000], ["M9", 157.330, 44.000], ["M9", 157.330, 50.000], ["M9", 157.330, 56.000], ["M9", 157.330, 94.000], ["M9", 157.330, 100.000], ["M9", 157.330, 106.000], ["M9", 157.330, 144.000], ["M9", 157.330, 150.000], ["M9", 157.330, 156.000], ["M9", 157.330, 194.000], ["M9", 157.330, 200.000], ["M9", 157.330, 206.000], ["M9", 207.330, 44.000], ["M9", 207.330, 50.000], ["M9", 207.330, 56.000], ["M9", 207.330, 94.000], ["M9", 207.330, 100.000], ["M9", 207.330, 106.000], ["M9", 207.330, 144.000], ["M9", 207.330, 150.000], ["M9", 207.330, 156.000], ["M9", 207.330, 194.000], ["M9", 207.330, 200.000], ["M9", 207.330, 206.000], ["M9", 257.330, 44.000], ["M9", 257.330, 50.000], ["M9", 257.330, 56.000], ["M9", 257.330, 94.000], ["M9", 257.330, 100.000], ["M9", 257.330, 106.000], ["M9", 257.330, 144.000], ["M9", 257.330, 150.000], ["M9", 257.330, 156.000], ["M9", 257.330, 194.000], ["M9", 257.330, 200.000], ["M9", 257.330, 206.000], ["M9", 307.330, 44.000], ["M9", 307.330, 50.000], ["M9", 307.330, 56.000], ["M9", 307.330, 94.000], ["M9", 307.330, 100.000], ["M9", 307.330, 106.000], ["M9", 307.330, 144.000], ["M9", 307.330, 150.000], ["M9", 307.330, 156.000], ["M9", 307.330, 194.000], ["M9", 307.330, 200.000], ["M9", 307.330, 206.000]]
