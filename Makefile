@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 
 CONFIG     := signoff/rhinestone_dpe.toml
+FLOW_HOME  ?= /opt/orfs/flow
 CORES      ?= 4
 SIGNOFF    := signoff run $(CONFIG) -j $(CORES)
 FLOW       := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
@@ -12,7 +13,7 @@ CHECKED_DB ?= $(PLACED_DB)
 
 .PHONY: all test ci lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
         early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean \
-        cts route final signoff signoff-checks scan-shift-check
+        cts route final signoff signoff-checks scan-shift-check views
 
 all: place
 
@@ -124,6 +125,29 @@ signoff-checks: final
 # Each own check seen to fail on its bad input
 check-cases: place
 	for check in tests/cases/*_bad/run.sh tests/cases/floorplan_check/run.sh; do bash $$check || exit 1; done
+
+# Hand-off views
+# One OpenROAD session per corner, because with both corners loaded the
+# fast model takes the slow clock-to-output. The slow session also writes
+# the LEF, the copies and the manifest.
+VIEWS       := build/views
+VIEW_INPUTS := build/flow/6_final.gds flow/settings.tcl flow/views.tcl $(wildcard constraints/*.sdc)
+VIEW_OPENROAD = DPE_BUILD=build/flow DPE_VIEWS=$(VIEWS) DPE_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+                openroad -no_init -exit -threads $(CORES) flow/views.tcl
+
+define views_session
+	@mkdir -p build/flow/logs
+	@echo "views: $(1)"
+	@DPE_CORNER=$(1) $(VIEW_OPENROAD) > build/flow/logs/views_$(1).log 2>&1 || { tail -40 build/flow/logs/views_$(1).log; exit 1; }
+endef
+
+views: $(VIEWS)/rhinestone_dpe_ss.lib $(VIEWS)/rhinestone_dpe_ff.lib
+
+$(VIEWS)/rhinestone_dpe_ss.lib: $(VIEW_INPUTS)
+	$(call views_session,SS)
+
+$(VIEWS)/rhinestone_dpe_ff.lib: $(VIEW_INPUTS)
+	$(call views_session,FF)
 
 clean:
 	rm -rf build/*

@@ -387,9 +387,10 @@ macros                            orient  place
 ``u_bank0`` over ``u_bank1``      MY      west column, flush west and north, 168
                                           um tall, pins toward the fetch network
 ``u_bank2`` over ``u_bank3``      R0      east column, flush east and north
-``u_state0`` and ``u_state1``     MY, R0  south edge, first facing pair
-``u_state2`` and ``u_state3``     MY, R0  south edge, second facing pair, with the
-                                          sweep logic between the pairs
+``u_state0`` and ``u_state1``     MY      south edge, west pair, pins east toward
+                                          the sweep logic
+``u_state2`` and ``u_state3``     R0      south edge, east pair, pins west toward
+                                          the sweep logic between the pairs
 ``u_ref`` and ``u_diffrows``      MY, R0  north edge in the middle, facing each
                                           other above the cost unit
 ================================  ======  ========================================
@@ -399,7 +400,19 @@ and no row narrower than 14 um is left, since such rows get no taps. The
 bank columns leave a south band of about 72 um. The feature bus pins sit in its
 lowest 44 um on M4 and M6, bit ``k`` at the same height on the west and
 east edges, so the bus runs straight along the south band past the state
-macros. The stream, AXI4-Lite, clock and reset pins are on the north edge,
+macros. Stage one of the pass-through is held in a region under bank 1
+beside the ``feat_in`` pins, and stage two in one under bank 3 beside the
+``feat_out`` pins. The register-to-register stage then takes the crossing
+of the die, and the input budget of 550 ps is left for the short way from
+the pins to stage one and its clock gate.
+
+The state macros at first faced each other in pairs across their pin
+channels. Every signal of both macros of a pair then had to cross the
+inner macro on M6 to reach the sweep logic, about 1,040 nets over 46.8 um
+of macro, or some 630 usable tracks. Global routing of run r04 ended its
+first passes with 13,221 gcell overflows, all horizontal and all over and
+between the state macros. Each macro now turns its pins toward the sweep
+logic, so only the outer macro's 520 signals cross the inner one. The stream, AXI4-Lite, clock and reset pins are on the north edge,
 the pixel stream west of the reference buffer and the register file and
 depth stream east of the difference rows. The scan ports are on the south
 edge.

@@ -52,8 +52,12 @@ place $bank2 $east_front [expr {$core_top - $bank_height}] R0
 place $bank3 $east_front $bank_bottom R0
 
 # Sweep state
-# Two pairs flush with the south edge, each pair facing its pins across one
-# pin channel, with the sweep logic between the pairs. When the state band
+# Two pairs flush with the south edge with the sweep logic between them,
+# every macro's pins turned toward it. The outer macro of each pair faces
+# the back of the inner one across a pin channel, so only its own 520
+# signals cross the inner macro on M6. With the pairs facing each other,
+# both macros' signals had to cross the inner one, twice the M6 tracks
+# there, and global routing overflowed over the inner macros. When the state band
 # reaches up beside the bank columns, the pairs must also keep clear of the
 # banks' pin channels.
 lassign [size_of $state0] state_width state_height
@@ -79,8 +83,8 @@ if {$spare < 0} {
 set pair0_left [expr {$band_left + ($spare - $middle) / 2}]
 set pair1_left [expr {$pair0_left + $pair_width + $middle}]
 place $state0 $pair0_left $core_bottom MY
-place $state1 [expr {$pair0_left + $state_width + $pin_channel}] $core_bottom R0
-place $state2 $pair1_left $core_bottom MY
+place $state1 [expr {$pair0_left + $state_width + $pin_channel}] $core_bottom MY
+place $state2 $pair1_left $core_bottom R0
 place $state3 [expr {$pair1_left + $state_width + $pin_channel}] $core_bottom R0
 
 # Reference buffer and difference rows

@@ -22,8 +22,8 @@ set macro_plan {
     u_cache/u_bank2/u_macro   fakeram7_256x256   R0 {east north}
     u_cache/u_bank3/u_macro   fakeram7_256x256   R0 {east}
     u_sweep/u_state0/u_macro  fakeram7_64x256    MY {south}
-    u_sweep/u_state1/u_macro  fakeram7_64x256    R0 {south}
-    u_sweep/u_state2/u_macro  fakeram7_64x256    MY {south}
+    u_sweep/u_state1/u_macro  fakeram7_64x256    MY {south}
+    u_sweep/u_state2/u_macro  fakeram7_64x256    R0 {south}
     u_sweep/u_state3/u_macro  fakeram7_64x256    R0 {south}
     u_cost/u_ref/u_macro      fakeram_256x64     MY {north}
     u_cost/u_diffrows/u_macro fakeregfile_128x64 R0 {north}
