@@ -21,7 +21,7 @@ ORFS_ARGS = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS))
             DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 OPENROAD = DPE_BUILD=$(FLOW_BUILD) DPE_SDC=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
-           openroad -no_init -exit -threads $(FLOW_CORES)
+           openroad -no_init -exit
 
 COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl
 
@@ -52,12 +52,13 @@ $(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Runs one OpenROAD stage script into its log, and shows the log's end if it fails.
+# Runs one OpenROAD stage script into its log, and shows the log's end if it
+# fails. A second argument sets the stage's own thread count.
 define openroad_stage
 	@mkdir -p $(LOGS)
 	@rm -f $@
 	@echo "flow: $(1)"
-	@$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+	@$(OPENROAD) -threads $(or $(2),$(FLOW_CORES)) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
 endef
 
 # Synthesis

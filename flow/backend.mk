@@ -1,7 +1,7 @@
 # Clock trees, routing and GDS of rhinestone_dpe, after scan stitching
 # (included by flow/Makefile, whose stamps, logs and stage macro it uses)
 
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 12
 
 BACKEND := $(COMMON) flow/timing.tcl
 
@@ -31,11 +31,10 @@ $(FLOW_BUILD)/4_2_cts.odb: $(STAMPS)/cts.sha
 $(FLOW_BUILD)/5_1_global_route.odb: $(STAMPS)/groute.sha
 	$(call openroad_stage,global_route)
 
-# The router alone runs on more threads, and private keeps the setting
-# from the stages before it.
-$(FLOW_BUILD)/5_2_detail_route.odb: private FLOW_CORES = $(ROUTE_CORES)
+# The router alone runs on more threads. Its result depends on the count,
+# so the count is fixed here rather than taken from FLOW_CORES.
 $(FLOW_BUILD)/5_2_detail_route.odb: $(STAMPS)/droute.sha
-	$(call openroad_stage,detail_route)
+	$(call openroad_stage,detail_route,$(ROUTE_CORES))
 
 # Fill, final views and GDS
 $(FLOW_BUILD)/6_final.gds: $(STAMPS)/finish.sha

@@ -8,8 +8,8 @@ if {![grt::have_routes]} {
 }
 
 # The router reads the guides of global routing and keeps to its layers.
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 
 # Violations left by the router
 set violations 0
