@@ -29,16 +29,20 @@ R7     The kit's SRAM models OR new data into old words  medium    Own overwrite
                                                                                                                          model port check script
 R8     Fill overhead of 512 one-bank slots per tile      medium    Two lines of one view per fill slot, all four banks;  bench ``workload`` and ``flat`` (16-plane tile
                                                                    128 slots a tile                                      cycles)
-R9     The north band does not fit the macros            high      Bank columns west and east, state macros south in     floorplan check and early sign-off pass (r02);
-                                                                   facing pairs, reference and difference rows north     global route open
+R9     The north band does not fit the macros            high      Bank columns west and east, state macros south with   floorplan check and early sign-off pass (r02);
+                                                                   pins toward the sweep logic (facing pairs overflowed  global route of r05 without overflow after 7
+                                                                   in r04), reference and difference rows north          extra iterations (r04 had 13,221)
 R10    The divider cannot deliver a row's sixteen        high      Rows projected ahead into a queue of end-point sets   bench ``workload`` ``FIGURE tile_cycles`` 32928;
        quotients in time                                                                                                 divider launch +59.8 ps placed (r02)
 R11    The feature band of 20 um lacks M6 tracks         medium    South band of 44 um, M6 over the state macros, M4     floorplan check script (pin sides and layers)
-                                                                   and M6 between them                                   passes; global-route congestion open
+                                                                   and M6 between them; stage one under bank 1, stage    passes; r05 congestion of the band by layer in
+                                                                   two under bank 3                                      ``runs/r05_routed.rst``, no overflow
 R12    The cell budget leaves out hold repair and scan   medium    Cells counted by class at each run; macro clock       ``runs/`` cell counts at synthesis and placement
-                                                                   arrival chosen to limit hold buffers                  (r01, r02); tree and route open
-R13    13 core and 3 AXI4-Lite chains cannot balance     low       12 core and 4 AXI4-Lite chains                        12 chains of 1,377 and 4 of 604 stitched (r02);
-                                                                                                                         shift simulation open
+                                                                   arrival chosen to limit hold buffers                  (r01, r02), after the tree and after routing
+                                                                                                                         (r04, r05)
+R13    13 core and 3 AXI4-Lite chains cannot balance     low       12 core and 4 AXI4-Lite chains                        12 chains of 1,423 or 1,424 and 4 of 603 or 604
+                                                                                                                         (r05); ``scripts/scan_shift_check.sh`` shifts
+                                                                                                                         through all 16
 R14    After a core reset, each tile runs with the       high      A core reset clears the commit flag and releases a    bench ``core_reset`` (tiles with different
        previous tile's parameters (flag survives the               held write; no tile starts until a new commit         parameters; flag read after reset)
        reset)

@@ -8,9 +8,13 @@ if {![info exists ::env(DPE_DB)] || ![file exists $::env(DPE_DB)]} {
 read_db $::env(DPE_DB)
 set block [ord::get_db_block]
 
-# Class of one instance, from its master and the name the tools give it
+# Class of one instance, from its master and the name the tools give it.
+# Buffers that the tools add inside a module carry its path, and the tree
+# builder's buffers the name of a net that may hold one, so both the whole
+# name and its last part are read.
 proc cell_class {inst master} {
-    set name [$inst getName]
+    set full [$inst getName]
+    set name [lindex [split $full /] end]
     set cell [$master getName]
     set type [$master getType]
     if {[string match BLOCK* $type]} {
@@ -25,7 +29,8 @@ proc cell_class {inst master} {
     if {[string match DFF* $cell] || [string match SDF* $cell] || [string match DHL* $cell] || [string match DLL* $cell]} {
         return flop
     }
-    if {[string match clkbuf* $name] || [string match clkload* $name] || [string match *_clk_* $name]} {
+    if {[regexp {^(clkbuf|clkload|delaybuf_|clock_delay_buffer|axil_clock_delay_buffer)} $full]
+        || [regexp {^clock_delay_buffer} $name] || [string match *_clock_buffer $name]} {
         return tree
     }
     if {[string match hold* $name]} {
