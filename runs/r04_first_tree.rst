@@ -56,7 +56,7 @@ Cells after the tree and its repair (``scripts/cell_classes.tcl``):
 =====  =======  ======  ==========  ======  =====  =====  =======
        logic    flops   clock gate  repair  hold   tree   total
 =====  =======  ======  ==========  ======  =====  =====  =======
-all    117,697  19,498         376   2,884  2,721  4,628  147,818
+all    111,987  19,498         376   4,433  6,057  5,453  147,818
 =====  =======  ======  ==========  ======  =====  =====  =======
 
 The total leaves out 6,141 taps and counts the 10 macros and 4 tie cells.

@@ -1,21 +1,28 @@
 Runs
 ====
 
-Setup figures are at SS with the functional mode's constraints, on the
-stitched database where there is one. Placement figures use placement
-parasitics and ideal clocks. Hold, overflow and DRC come with the clock
-tree and routing, which no run has reached yet.
+Setup figures are at SS and hold figures at FF, with the functional mode's
+constraints, on the stitched database where there is one. Placement figures
+use placement parasitics and ideal clocks, tree figures placement
+parasitics and propagated clocks, and global-route figures the routes'
+estimate. Overflow is the global router's total over all layers.
 
-====  ========  ==============================  =========  ========  ========  ========  ========  =====  ==========  =======
-run   commit    change                          stage      WNS (ps)  TNS (ps)  hold      overflow  DRC    cell area   cells
-====  ========  ==============================  =========  ========  ========  ========  ========  =====  ==========  =======
-r01   244cb1c   first full RTL                  placement  -384      --        not run   not run   --     13,339 um2  107,489
-r02   1f74b53   delay mapping, scan controls    placement  -54.9     -71.8     not run   not run   --     16,581 um2  137,537
+====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
+run   commit    change                          stage      WNS (ps)  TNS (ps)  hold      overflow  DRC     cell area   cells
+====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
+r01   244cb1c   first full RTL                  placement  -384      --        not run   not run   --      13,339 um2  107,489
+r02   1f74b53   delay mapping, scan controls    placement  -54.9     -71.8     not run   not run   --      16,581 um2  137,537
                 at shift period, setup repair
-r03   a58516c   stepper selects, repair after   placement  -2.6      -2.6      not run   not run   --     16,560 um2  136,235
+r03   a58516c   stepper selects, repair after   placement  -2.6      -2.6      not run   not run   --      16,560 um2  136,235
                 stitching
-====  ========  ==============================  =========  ========  ========  ========  ========  =====  ==========  =======
+r04   8755a33   clock trees, hold repair,       global     -48.1     -48       -2.3      13,221    --      16,560 um2  147,818
+                first global route              route      (tree)    (tree)    (tree)    stopped
+r05   28096d0   state macros toward the sweep,  detailed   +1.8      0         +5.0      0         38,813  16,560 um2  149,214
+                feature stages by region        route      (global   (global   (global             (first
+                                                           route)    route)    route)              pass)
+====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
-``r03_placed.rst``. Cell area is that of synthesis; cells are counted after
-placement, taps left out.
+``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``. The DRC
+column of r05 is the router's own count after its first pass. Cell area is that of synthesis.
+Cells are counted at the last stage reached, taps left out.

@@ -1,0 +1,142 @@
+r05: facing macros turned, first routed level and sign-off
+==========================================================
+
+Run r05 is the first to reach a routed GDS. It has the RTL of r03 (commit
+a58516c) and the floorplan change decided in r04: the inner state macros
+turn their pins toward the sweep logic, and placement regions steer the
+feature bus stages to the corners beside their pins. It ran from
+synthesis to GDS in one build folder, with 8 threads for every stage but
+detailed routing, which had 14.
+
+Placement and clock trees
+-------------------------
+
+Global placement kept the regions (GPL reports them as their own regions
+of 2,054 um2) and put stage one between x = 1.8 and 20.9 um and stage two
+between 294.8 and 305.4 um. The regions are removed before legalization,
+because the legalizer treats them as fences and could not place 489 cells
+that global placement had left inside them. The placed functional slack
+was +20.2 ps. The floorplan check passed all eleven items, and the early
+sign-off passed lock, placement, exceptions, constrained and sdc on
+84,060 endpoints.
+
+The tree builder left the ``clk`` registers between 336 and 480 ps at SS;
+the branch balancing added 678 delay buffers on 321 branches and 11 at the
+AXI4-Lite root. From ``reports/clock_tree.txt``::
+
+    clock        scene      min     mean      max   spread
+    clk          ss       435.5    476.9    534.3     98.8
+    clk          ff       265.8    291.1    324.5     58.7
+    s_axil_aclk  ss       473.0    479.6    489.3     16.3
+    s_axil_aclk  ff       284.5    288.0    293.5      9.0
+
+The SRAM clock pins arrive 49 to 101 ps ahead of the register mean at SS
+and 31 to 58 ps at FF. Repair after the tree::
+
+    before repair: setup WNS -61.7 ps TNS -632 ps, hold WNS -65.5 ps TNS -54401 ps
+    [INFO RSZ-0032] Inserted 7923 hold buffers.
+    after repair: setup WNS 15.4 ps TNS 0 ps, hold WNS -4.0 ps TNS -28 ps
+
+Of the hold buffers, 2,875 sit in the register file, whose 290 clock gates
+split the AXI4-Lite chains over many branches.
+
+Own checks on the placed and the globally routed database:
+
+=========================  ================================================
+check                      result
+=========================  ================================================
+floorplan check            11 of 11 items pass (placed)
+starting utilization       46.93%, 51.93% after global routing
+SLVT share                 20.59% of 149,204 cells (global route)
+cache-to-lane slack        357.8 ps worst over 32 bank and lane pairs
+                           (placed, ``r05_cache_lane_slack.txt``)
+scan shift                 all 16 chains shift through on the netlist of
+                           the globally routed database (tree and hold
+                           buffers in place), 19,494 scan flops
+=========================  ================================================
+
+Global route
+------------
+
+The overflow that stopped r04 is gone. The router needed 7 of its extra
+iterations and ended with none::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1197991        488022           40.74%             0 /  0 /  0
+    M4             1731940        608114           35.11%             0 /  0 /  0
+    M6             1747902        320189           18.32%             0 /  0 /  0
+    Total          9894467       2434227           24.60%             0 /  0 /  0
+
+Use of the regions that the plan asked to watch
+(``reports/congestion_regions.txt``, demand over capacity summed over
+their gcells):
+
+====================  ======  ======  ======  ======  ======  ======
+region                M2      M3      M4      M5      M6      M7
+====================  ======  ======  ======  ======  ======  ======
+south feature band    77.6%   72.2%   67.8%   56.8%   50.3%   29.1%
+bank 0 pin channel    59.5%   59.0%   33.2%   41.3%   16.6%   24.7%
+bank 1 pin channel    64.9%   62.7%   40.7%   49.5%   16.9%   24.1%
+bank 2 pin channel    62.8%   62.9%   34.9%   44.2%   16.3%   24.8%
+bank 3 pin channel    57.9%   54.2%   43.0%   35.4%   16.7%   23.2%
+====================  ======  ======  ======  ======  ======  ======
+
+The south band is the fullest part of the level, on M2 and M3 above all,
+where the sweep logic and its pins sit between the macro pairs.
+
+Timing on the global routes, before and after the repair of that stage::
+
+    global route, before repair: setup WNS -23.4 ps TNS -75 ps, hold WNS -7.7 ps TNS -40 ps
+    global route, after repair: setup WNS 1.8 ps TNS 0 ps, hold WNS 5.0 ps TNS 0 ps
+
+Cells by class after the tree and after global routing
+(``scripts/cell_classes.tcl``, taps left out):
+
+==============  =======  ======  ==========  ======  =====  =====  =======
+stage           logic    flops   clock gate  repair  hold   tree   total
+==============  =======  ======  ==========  ======  =====  =====  =======
+tree, repaired  111,983  19,498         376   3,950  7,923  5,270  149,014
+global route    111,983  19,498         376   4,003  8,070  5,270  149,214
+==============  =======  ======  ==========  ======  =====  =====  =======
+
+The totals count the 10 macros and 4 tie cells. Tree cells include 1,437
+dummy loads that the tree builder adds for balance. Until this run the
+classifier read whole instance names, so hold and repair buffers inside a
+module were counted as logic. The r04 record gives its figures as counted
+again by the corrected script.
+
+Detailed route
+--------------
+
+Detailed routing ran on 14 threads. Pin access took about 10 minutes and
+the router's first pass 38 minutes, at a peak of 46.6 GB, which is nearly
+all of the machine's 48 GB. The first pass left 38,813 violations, nearly
+all on M2 and M3 and at the vias between them and M4::
+
+    [INFO DRT-0199]   Number of violations = 38813.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   1302      0    482      0    371      0     40      0     20      0      0
+    Metal Spacing      490      0    923      0   1165      0   1417      0    418      0    121      0      6
+    Recheck             28      0   6561      0   3876      0   1105      0    280      0    143      0     48
+    Short                0      1   3287    130    774     14    950     45    209     11    158     18     26
+    eolKeepOut           0      0   7551      0   1729      0   1696      0    194      0     69      0     34
+    Total wire length = 1404696 um.
+    Total number of vias = 1591902.
+
+An earlier start of the same stage on 12 threads gave the same count after
+its first pass, and its second pass was at 10% after 7 minutes when it was
+stopped. With the flow's 64 passes the stage was set to end after its first
+pass, so that a GDS and a whole sign-off run could follow in the same
+session. The router's count also starts at 0, so an end of 1 ran a second
+pass, which was still running when this record was written.
+
+M2 carries most of the violations. It holds the cells' pins and the
+followpin rails and keeps only 57% of its tracks after the router's
+derating (1,197,991 of 2,116,591), and the south band reached 78% of that
+on M2 in global routing. Cells and macros fill 51.93% of the core after the
+tree and its repairs, against 46.93% at the start.
+
+Final views and sign-off
+------------------------
+
+@@FINAL@@
