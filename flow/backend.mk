@@ -1,7 +1,7 @@
 # Clock trees, routing and GDS of rhinestone_dpe, after scan stitching
 # (included by flow/Makefile, whose stamps, logs and stage macro it uses)
 
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 14
 
 BACKEND := $(COMMON) flow/timing.tcl
 

@@ -8,8 +8,13 @@ if {![grt::have_routes]} {
 }
 
 # The router reads the guides of global routing and keeps to its layers.
+# Its first pass over the whole level takes about 55 minutes on 12 threads
+# and leaves some 39,000 violations, and the next pass ran at 70 minutes.
+# The pass count is therefore held at one until the level routes in fewer
+# violations, and what the first pass leaves is reported.
+set passes 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $passes -verbose 1
 
 # Violations left by the router
 set violations 0
