@@ -374,8 +374,14 @@ synthesized cells plus the macros fill 47% of the core. With 16,560 um2 of
 cells (run r03) and 18,380 um2 of macros the core needs
 34,940 / 0.47 = 74,340 um2, which at 1.3:1 is 310.9 x 239.1 um. Rounded up to
 whole multiples of 1.08 um (20 sites, 4 rows) with a 1.08 um margin, the core
-is 312.12 x 239.76 um and the die 314.28 x 241.92 um. The outline is fixed
-at RTL freeze, which has not been declared yet.
+is 312.12 x 239.76 um and the die 314.28 x 241.92 um.
+
+The RTL is frozen at the sources of commit a58516c, which synthesize to
+131,831 cells and 16,560 um2 of cell area. The outline above is frozen with
+it, and ``frozen_die`` in ``flow/settings.tcl`` holds it, so the floorplan no
+longer follows the synthesized area. A later RTL change needs a reason from
+a report, a review finding or a failing test, and is listed in
+``runs/runs.rst`` with its run.
 
 The macros are placed from the data flow. Every macro's pins lie along its
 left edge on M4, so a macro is placed R0 (pins west) or MY (pins east) and

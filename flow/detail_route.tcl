@@ -8,10 +8,10 @@ if {![grt::have_routes]} {
 }
 
 # The router reads the guides of global routing and keeps to its layers.
-# Its first pass over the whole level takes about 55 minutes on 12 threads
-# and leaves some 39,000 violations, and the next pass ran at 70 minutes.
-# The pass count is therefore held at one until the level routes in fewer
-# violations, and what the first pass leaves is reported.
+# Its first pass over the level takes 38 minutes on 14 threads and leaves
+# 38,813 violations, and the second 51 minutes, leaving 7,042. Passes count
+# from 0, so an end of 1 runs those two and no more, to leave time for the
+# final views in the same session. What they leave is reported.
 set passes 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $passes -verbose 1

@@ -17,9 +17,9 @@ set aspect_ratio 1.3
 set core_margin 1.08
 set outline_grid 1.08
 
-# Die width and height once the outline is frozen. While this is empty, the
-# floorplan sizes the die from the synthesized area.
-set frozen_die {}
+# Die width and height, frozen with the RTL. Left empty, the floorplan sizes
+# the die from the synthesized area, which gives the same outline.
+set frozen_die {314.28 241.92}
 
 # Macros
 set macro_halo 10.0

@@ -126,9 +126,20 @@ all on M2 and M3 and at the vias between them and M4::
 An earlier start of the same stage on 12 threads gave the same count after
 its first pass, and its second pass was at 10% after 7 minutes when it was
 stopped. With the flow's 64 passes the stage was set to end after its first
-pass, so that a GDS and a whole sign-off run could follow in the same
-session. The router's count also starts at 0, so an end of 1 ran a second
-pass, which was still running when this record was written.
+pass, so that a GDS and a sign-off run could follow in the same session.
+The router counts passes from 0, so an end of 1 ran a second pass. It took
+51 minutes, peaked at 47.6 GB (with 3.4 GB in swap) and left 7,042
+violations, so the stage took 1 hour 29 minutes in all::
+
+    [INFO DRT-0199]   Number of violations = 7042.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      209     97      0    379      0    284      0     63      0     42      0      4
+    Rect Only            0    261      0    249      0    672      0    308      0      6      0      0
+    Short                0    217      9     78      1    135      1     10      0     17      0     19
+    eolKeepOut           0   1201      0    348      0    623      0     64      0      8      0      3
+
+The count fell by 82% in the second pass. Further passes have not been run,
+so whether the router clears the rest, and in how long, is still open.
 
 M2 carries most of the violations. It holds the cells' pins and the
 followpin rails and keeps only 57% of its tracks after the router's
@@ -139,4 +150,26 @@ tree and its repairs, against 46.93% at the start.
 Final views and sign-off
 ------------------------
 
-@@FINAL@@
+The finish stage filled every row gap (830,921 fillers), wrote the final
+database, DEF, netlist and SPEF, and streamed the GDS with the platform's
+layer map, copying the 897 pin shapes onto drawn metal. The GDS holds the
+router's 7,042 violations. With the SPEF read for each corner, the flow's
+constraints give::
+
+    final, extracted: setup WNS -17.9 ps TNS -25 ps, hold WNS -28.4 ps TNS -57 ps
+
+Two setup ends miss, the clock-gate enables of output slots 6 and 7
+(-17.9 and -7.4 ps), and 15 hold ends at FF, among them one scan input in
+the fetch lines (-15.9 ps) and the AXI4-Lite commit flag (-8.7 ps). The
+electrical report lists 305 slew misses, the worst 374.7 ps against 320 on
+fetch-network select nets, and 31 capacitance misses. All of these came
+with the detailed routes and want an ECO round on the routed database,
+which has not been written.
+
+The own checks on the final database pass: the scan shift through all 16
+chains of ``6_final.v`` (19,494 scan flops, 282 s to compile), an SLVT share
+of 20.59%, and a starting utilization of 46.93% (51.93% with the tree and
+repairs). The final database has 149,214 cells besides taps and fill.
+
+A sign-off run of the timing group was started on the final database;
+@@SIGNOFF@@

@@ -17,12 +17,13 @@ r03   a58516c   stepper selects, repair after   placement  -2.6      -2.6      n
                 stitching
 r04   8755a33   clock trees, hold repair,       global     -48.1     -48       -2.3      13,221    --      16,560 um2  147,818
                 first global route              route      (tree)    (tree)    (tree)    stopped
-r05   28096d0   state macros toward the sweep,  detailed   +1.8      0         +5.0      0         38,813  16,560 um2  149,214
-                feature stages by region        route      (global   (global   (global             (first
-                                                           route)    route)    route)              pass)
+r05   3cec109   state macros toward the sweep,  GDS, two   -17.9     -25       -28.4     0         7,042   16,560 um2  149,214
+                feature stages by region        routing    (+1.8     (0 at     (+5.0 at            router
+                                                passes     at GR)    GR)       GR)                 count
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``. The DRC
-column of r05 is the router's own count after its first pass. Cell area is that of synthesis.
+column of r05 is the router's own count after its second pass, and its
+timing is extracted, with the global-route figures in brackets. Cell area is that of synthesis.
 Cells are counted at the last stage reached, taps left out.

@@ -9,70 +9,94 @@ arrive over AXI4-Lite. The SoC's 265-bit feature bus passes through the block
 in exactly two cycles. The level `rhinestone_dpe` is hardened flat on ASAP7 at
 1.0 GHz with ten SRAM macros.
 
-![placed layout of run r03](runs/layout.png)
+![placed layout of run r05](runs/layout.png)
 
-The picture is the placed and stitched design of run r03: window banks in the
-west and east columns, the sweep-state macros in facing pairs along the south
-edge, the reference buffer and difference rows at the north edge. Colours mark
-the fetch network (red), stepper (blue), cost unit (orange), sweep (purple),
-register file (cyan), cache read registers (green) and feature pipe (yellow).
+The picture is the placed and stitched design of run r05: window banks in the
+west and east columns, the sweep-state macros along the south edge with their
+pins turned toward the sweep logic between the pairs, the feature bus stages
+in the south-west and south-east corners beside their pins, and the reference
+buffer and difference rows at the north edge. Colours mark the fetch network
+(red), stepper (blue), cost unit (orange), sweep (purple), register file
+(cyan), cache read registers (green) and feature pipe (yellow). No routed
+picture exists yet.
 
 ## Status
 
 Closed: the RTL at full size (LANES = 8) passes its eleven-run bench, the
-mutant draw (30 of 30 and 20 of 20 caught) and coverage under `signoff`, and
-the design is placed at 1.0 GHz on the designed floorplan with the scan chains
-stitched. The placed functional worst slack at SS is -2.6 ps (run r03), within
-0.3% of the period.
+mutant draw and coverage under `signoff`, and the bench also passes on the
+synthesized netlist from three random starts and from all ones (`signoff`
+gatesim, synthesized half). The RTL and the outline are frozen (below).
+Run r05 takes the level at 1.0 GHz through clock trees for both clocks,
+balanced to one insertion delay with the SRAM clock pins hung on the
+register tree, setup and hold repair at SS and FF, and global routing on M2
+to M7 with no overflow, where setup and hold are met on the routes'
+estimate (+1.8 ps and +5.0 ps). The 16 scan chains shift a pattern through
+on the final netlist.
 
-Open, and not signed off: the clock trees, hold repair, routing, the GDS and
-the whole `signoff run` have not been made yet, so timing after the tree,
-congestion, DRC, LVS, IR drop and power are unmeasured. The back-end stages
-are written (`flow/backend.mk` with `cts.tcl`, `global_route.tcl`,
-`detail_route.tcl`, `finish.tcl`, and `scripts/scan_shift_check.sh`) and the
-tree stage has been brought up on a copy of the placed database, but they
-are not yet included in `flow/Makefile` or CI, and no run has reached
-routing. The shift simulation
-through the chains waits for the final netlist. The design is about 136,000
-placed cells, well above the plan's 50,000 (see below). The RTL is not frozen.
+Open, and not signed off: detailed routing is not clean. The stage ran two
+passes (1 hour 29 minutes on 14 threads, 47.6 GB at its peak), which took
+the router's count from 38,813 to 7,042 violations, most of them on M2 to
+M4. The final database, netlist, SPEF and a GDS exist for run r05, but they
+carry those violations, and on the extracted parasitics the flow's timing
+misses setup by 17.9 ps (two clock-gate enables of the output slots) and
+hold by 28.4 ps (15 ends at FF), with 305 slew and 31 capacitance misses on
+fetch-network nets. No ECO round has been run. The whole `signoff run` of
+the routed level has not been made, so DRC, LVS, IR drop and power are
+unmeasured by it, and `signoff/pending` has not been written. CI covers the
+flow through placement only.
 
 Known weaknesses: the mutant draw of the current RTL leaves one survivor in
 the control logic, the lost reset of `u_cost.sad_valid`. That register is a
 one-cycle pulse whose inputs are themselves reset, so within the four cycles
 that a reset must last it clears by itself, and no bench run can see it; the
-draw still passes (at least 14 of 20 are needed). CI takes about 40 minutes,
-twice its aim, because synthesis and placement of 130,000 cells and the
-mutant draw dominate.
+draw still passes (at least 14 of 20 are needed). The level is about 2.8
+times the plan's cell count. CI takes about 40 minutes, twice its aim,
+because synthesis and placement of 140,000 cells and the mutant draw
+dominate. The scan shift check simulates without delays and with two-state
+values, so it proves the chain order and polarity, not shift timing, which
+is left to the shift mode's timing.
+
+RTL freeze: the RTL is frozen at the sources of commit a58516c, which
+synthesize to 131,831 cells and 16,560 um2 of cell area. With 18,380 um2 of
+macros, 47% utilization of cells and macros at 1.3:1 gives a core of
+312.12 x 239.76 um and a die of 314.28 x 241.92 um, which `frozen_die` in
+`flow/settings.tcl` now holds. The floorplan stage with it writes the same
+database as run r05's. Later RTL changes need a reason from a report, a
+review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run r03 (commit a58516c) unless the row says otherwise;
-`runs/` has the records.
+Figures come from run r05 (flow of commit 3cec109, RTL of a58516c) unless the
+row says otherwise; `runs/` has the records.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | 1.0 GHz | WNS -2.6 ps, TNS -2.6 ps after placement, ideal clocks | r03, `func.sdc` |
-| AXI4-Lite clock, synchronous, 900 ps in and out | 500 MHz | met after placement | r03 |
-| pixel stream 450 ps, depth stream 400 ps, feature bus 550 ps | port budgets | met after placement (worst port path +58 ps) | r03 |
-| hold at FF, 10 ps uncertainty | no violation | not run (no clock tree yet) | |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | 1.0 GHz | setup WNS -17.9 ps, TNS -25 ps extracted after two routing passes (+1.8 ps on the global routes); flow constraints, both modes' paths | r05, `finish.tcl` |
+| hold at FF, 10 ps uncertainty | no violation | WNS -28.4 ps, TNS -57 ps, 15 ends, extracted (+5.0 ps on the global routes) | r05 |
+| AXI4-Lite clock, synchronous, 900 ps in and out | 500 MHz | met on the global routes; both trees at a mean of 477 and 480 ps at SS | r05, `reports/clock_tree.txt` |
+| pixel stream 450 ps, depth stream 400 ps, feature bus 550 ps | port budgets | met on the global routes | r05 |
 | throughput, one plane of four views | 522.2 cycles at 8 lanes | 514.5 (tile_cycles 32,928 at 64 planes) | bench `workload` |
 | feature bus latency | exactly 2 | 2, every word | bench `feature` |
-| scan shift at 100 MHz, 16 chains | 16 | 12 chains of 1,423-1,424 on clk, 4 of 603-604 on axil_clk, stitched; shift simulation not run | r03 |
-| starting utilization | 47% | 46.93% (placed 50.02%) | r03, `scripts/utilization.tcl` |
-| outline | 1.3:1 | 314.28 x 241.92 um | r03 |
-| signal layers M1-M7, M8 and M9 power | | held by the flow settings and the floorplan check | r03 |
-| SLVT share | at most 32% | 21.97% | r03, `scripts/slvt_share.tcl` |
+| scan shift at 100 MHz, 16 chains | 16 | 12 chains of 1,423-1,424 on clk, 4 of 603-604 on axil_clk; each shifts a pattern through on the final netlist | r05, `scripts/scan_shift_check.sh` |
+| starting utilization | 47% | 46.93%; 51.93% after tree and repair | r05, `scripts/utilization.tcl` |
+| outline | 1.3:1 | 314.28 x 241.92 um, frozen | r05 |
+| signal layers M1-M7, M8 and M9 power | | held by the flow settings and the floorplan check; global route uses M2-M7 | r05 |
+| global route overflow | none | 0 after 7 extra iterations (13,221 in r04) | r05 |
+| detailed route | no violation | 7,042 after two passes (38,813 after the first) | r05, open |
+| SLVT share | at most 32% | 20.59% | r05, `scripts/slvt_share.tcl` |
 | static IR drop per rail | 3% | not run | |
-| cache-to-lane slack by bank and lane, SS | report | worst 422.3 ps, `runs/r03_cache_lane_slack.txt` | r03 |
-| size | about 50,000 placed cells | 136,235 placed cells, 131,831 synthesized | r03 |
+| cache-to-lane slack by bank and lane, SS | report | worst 357.8 ps placed, `runs/r05_cache_lane_slack.txt` | r05 |
+| size | about 50,000 placed cells | 149,214 cells after global routing, 131,831 synthesized; `signoff` size passes (124,090 of 150,000 without buffers) | r05 |
 
-The size is about 2.7 times the plan's. The plane stepper (39,600 cells)
+The size is about 2.8 times the plan's. The plane stepper (40,000 cells)
 carries two 2,304-bit parameter sets, three row sets and an exact 38-bit
-divider; the fetch network (38,800 with its lanes) selects nine bytes of two
+divider; the fetch network (39,000 with its lanes) selects nine bytes of two
 lines for each of eight lanes from 1,024 read bits. Delay-oriented mapping
-added about 28% of cells between runs r01 and r02. Four lanes would save
-roughly 15,000 cells at half the throughput, so LANES stays at 8, where the
-difference rows take one 64-bit word a slot (run record r01).
+added about 28% of cells between runs r01 and r02, and the tree and its
+repairs another 17,400 (8,070 hold buffers, 5,270 tree cells, 4,003 repair
+buffers). Four lanes would save roughly 15,000 cells at half the throughput,
+so LANES stays at 8, where the difference rows take one 64-bit word a slot
+(run record r01).
 
 ## Layout of the repository
 
@@ -106,8 +130,12 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make unit` | unit benches of each unit (about three minutes) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, placement, chains |
-| `make slvt-share utilization cache-lane-slack cell-classes` | own checks on the placed database |
-| `make check-cases` | each own check on its bad input |
+| `make cts`, `make route`, `make final` | clock trees and their repair, global and detailed routing, fill with the final views and the GDS |
+| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the own checks on the final database (outside CI, about three hours) |
+| `make views` | abstract LEF and one Liberty timing model per corner for the SoC, from the final database |
+| `make slvt-share utilization cache-lane-slack cell-classes` | own checks on the placed database, or on another with `CHECKED_DB=` |
+| `make scan-shift-check` | shift through every chain of the final netlist |
+| `make check-cases` | each own check on its bad input (after `make final`) |
 | `make cases` | regenerates the bench cases from the reference model |
 
 The build folder is `build/`. A stage is redone only when the content of its
