@@ -171,5 +171,9 @@ chains of ``6_final.v`` (19,494 scan flops, 282 s to compile), an SLVT share
 of 20.59%, and a starting utilization of 46.93% (51.93% with the tree and
 repairs). The final database has 149,214 cells besides taps and fill.
 
-A sign-off run of the timing group was started on the final database;
-@@SIGNOFF@@
+A ``signoff run --only timing`` was started on the final database and had
+not finished when this record was written, so it gives no verdict. Its
+extraction had run, and its report of the functional mode at FF
+(``timing/func/FF/hold.rpt``) shows the commit flag's hold miss of 8.7 ps,
+the same end that the flow reports. The whole ``signoff run`` has not been
+made, and ``signoff/pending`` does not exist yet.
