@@ -13,7 +13,7 @@ CHECKED_DB ?= $(PLACED_DB)
 
 .PHONY: all test ci lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
         early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean \
-        cts route final signoff signoff-checks scan-shift-check views
+        cts route eco final signoff signoff-checks scan-shift-check views
 
 all: place
 
@@ -65,6 +65,9 @@ cts:
 
 route:
 	$(FLOW) route
+
+eco:
+	$(FLOW) eco
 
 final:
 	$(FLOW) final

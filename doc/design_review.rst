@@ -12,8 +12,9 @@ items). Runs marked open have not been made yet.
 #      failing case                                      severity  fix                                                   covered by
 =====  ================================================  ========  ====================================================  ==================================================
 R1     After a core reset in mid-plane, column sums      high      At row 0 of every plane the sums are loaded, rows 1   bench ``core_reset``; every run passes on the
-       subtract difference rows of the old tile (or                to 4 add without subtracting; the outside history     synthesized netlist from three random starts and
-       unknown words at power-up)                                  follows the same rule                                 all ones (``signoff`` gatesim); final netlist open
+       subtract difference rows of the old tile (or                to 4 add without subtracting; the outside history     synthesized and the final netlist of r05 from
+       unknown words at power-up)                                  follows the same rule                                 three random starts and all ones (``signoff``
+                                                                                                                         gatesim, 22 of 22 items)
 R2     Extra reads return the wrong line pair, and the   high      One read per distinct top line ``L``, per-bank        bench ``steep`` (groups over 3, 4, 5 lines)
        cost unit updates twice for a two-slot group                addresses return ``(L, L+1)``, each lane takes its
                                                                    own read, the cost unit gathers and updates once

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # Fill
 # Every gap in the rows gets a filler, so the wells and implants run

@@ -171,9 +171,93 @@ chains of ``6_final.v`` (19,494 scan flops, 282 s to compile), an SLVT share
 of 20.59%, and a starting utilization of 46.93% (51.93% with the tree and
 repairs). The final database has 149,214 cells besides taps and fill.
 
-A ``signoff run --only timing`` was started on the final database and had
-not finished when this record was written, so it gives no verdict. Its
-extraction had run, and its report of the functional mode at FF
-(``timing/func/FF/hold.rpt``) shows the commit flag's hold miss of 8.7 ps,
-the same end that the flow reports. The whole ``signoff run`` has not been
-made, and ``signoff/pending`` does not exist yet.
+The whole ``signoff run`` of this database is recorded below.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rhinestone_dpe.toml -D flow=build/r05 -j 6 --record``
+judged a copy of the final files of this run (``6_final.odb``,
+``6_final.gds``, ``1_synth.v``) in both modes, while the next run used the
+build folder. It took 3 hours 14 minutes on 6 cores. Its verdict, check by check, in the order
+printed (times are from the run's start)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  bench        15 of 15 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 100 s
+    FAIL  structure    5 of 6 items passed, 116 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 354 s
+    PASS  equiv        6 of 6 items passed, 373 s
+    PASS  gatesim      22 of 22 items passed, 940 s
+    PASS  mutants      2 of 2 items passed, 1050 s
+    PASS  rtl          7 of 7 items passed, 1122 s
+    PASS  grid         7 of 7 items passed, 1880 s
+    FAIL  lvs          6 of 7 items passed, 2204 s
+    PASS  power        4 of 4 items passed, 2619 s
+    PASS  crossings    4 of 4 items passed, 3918 s
+    PASS  parasitics   3 of 3 items passed, 4482 s
+    FAIL  electrical   5 of 13 items passed, 4483 s
+    PASS  corners      11 of 11 items passed, 4489 s
+    FAIL  slack        35 of 42 items passed, 4497 s
+    FAIL  drc          3 of 22 items passed, 4835 s
+    PASS  exceptions   3 of 3 items passed, 8421 s
+    FAIL  clocks       14 of 16 items passed, 8422 s
+    PASS  constrained  19 of 19 items passed, 8423 s
+    PASS  sdc          21 of 21 items passed, 8424 s
+    PASS  macros       19 of 19 items passed, 8711 s
+    FAIL  ir           0 of 2 items passed, 9148 s
+    FAIL  routing      3 of 42 items passed, 11569 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rhinestone_dpe (not signed off): 20 passed; failed: structure, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+What failed, with the tool's own figures:
+
+- ``structure``: the four AXI4-Lite response bits are constant. They are
+  by design (every response is OKAY, as the interface states), and the
+  configuration now lists them under ``[[allow]]`` with that reason.
+- ``lvs``: 318 shorts, among them VDD and VSS to signal nets and signal
+  nets to each other. The kit has no LVS deck, so the check traces the
+  GDS's metal and vias to the cells' pins. The router's own count after
+  its second pass held 487 shorts (M2 217, M4 135, M3 78 and 57 on other
+  layers and vias); the two counts are of different things and were not
+  matched one to one.
+- ``routing``: 39 of 42 items fail. The router's own rule checks count
+  443 shorts between nets, and by rule and layer the leftovers of its two
+  passes: end-of-line keep-out 1,201 on M2, 621 on M4 and 347 on M3,
+  rectangle-only 670 on M4 and 308 on M5 (many on clock nets with the
+  trunk rule), metal spacing 347 on M3 and 275 on M4, cut spacing 148 on
+  V3 and 93 on V4, and fewer on the others (``signoff/pending`` has each).
+- ``drc``: 19 of 22 items fail on 160 of the die's 800 windows. The failing
+  rules are all on M3 to M6 (bends, spacing, widths that are even
+  multiples of the minimum). The markers that the tool prints lie at
+  x = 149 to 157 um, y = 19 to 31 um, between the inner state macros, and
+  x = 240 to 246 um, y = 206 to 222 um, beside bank 3. The tool sets aside
+  49,642 markers in 16 rules that stock blocks break too.
+- ``slack``: setup at SS misses at two clock-gate enables of the output
+  slots (-24.6 ps, from ``m_axis_depth_tready``), and hold misses in both
+  modes at every corner at the scan inputs of the fetch lines (worst
+  -22.7 ps at SS, -17.6 ps at TT, -15.3 ps at FF, 27 ends at FF). The flow
+  repairs hold at SS and FF only; TT is not one of its scenes.
+- ``electrical``: 299 pins over the 320 ps slew limit at SS (worst 374.7 ps
+  on fetch-network select nets) and 28 to 37 pins over the capacitance
+  limits, the same nets that the flow reports.
+- ``clocks``: two register clock pins in the feature pipe's first stage
+  reach 92.2 ps of slew at TT against 60 ps.
+- ``ir``: the static drop is 9.08% on VDD and 9.83% on VSS against 3%, at
+  146 mW. The drop is spread over the whole core rather than at one spot
+  (per 40 um tile the lowest VDD ranges from 0.636 V to 0.696 V), which
+  points to the grid below M8: its M5 and M6 straps stand 10.8 um apart,
+  where the platform's own grid uses 2.16 um on M5 and 4.32 um on M6.
+
+The function, logic and timing-setup checks pass: bench, coverage, mutants
+(one control survivor, as before), gatesim on the synthesized and the
+final netlist, equivalence and RTL match, placement, grid, macros, power,
+crossings, parasitics, corners, sdc, constrained and exceptions.

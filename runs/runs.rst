@@ -22,8 +22,14 @@ r05   3cec109   state macros toward the sweep,  GDS, two   -17.9     -25       -
                                                 passes     at GR)    GR)       GR)                 count
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
+The whole sign-off run of r05 (``r05_routed.rst``, ``signoff.csv``) ended
+SIGNOFF FAIL: 20 checks passed, and structure, routing, ir, drc, lvs,
+slack, clocks and electrical failed; ``signoff/pending`` lists each failing
+item. Its slack figures are setup -24.6 ps and hold -22.7 ps, both at SS.
+
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
-``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``. The DRC
+``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
+``r06_eco.rst``. The DRC
 column of r05 is the router's own count after its second pass, and its
 timing is extracted, with the global-route figures in brackets. Cell area is that of synthesis.
 Cells are counted at the last stage reached, taps left out.

@@ -10,10 +10,14 @@ patience = 4
 # so paths between the two clocks are synchronous.
 related_clocks = [["clk", "axil_clk"]]
 
+# The flow's build folder; -D flow=FOLDER judges a copy of a run kept elsewhere.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -40,6 +44,12 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY: an unmapped or misaligned access is answered with OKAY, reads as zero and writes nothing"
 
 # Resets
 [[crossing]]

@@ -9,41 +9,64 @@ arrive over AXI4-Lite. The SoC's 265-bit feature bus passes through the block
 in exactly two cycles. The level `rhinestone_dpe` is hardened flat on ASAP7 at
 1.0 GHz with ten SRAM macros.
 
-![placed layout of run r05](runs/layout.png)
+![routed layout of run r05](runs/r05_routed.png)
 
-The picture is the placed and stitched design of run r05: window banks in the
-west and east columns, the sweep-state macros along the south edge with their
-pins turned toward the sweep logic between the pairs, the feature bus stages
-in the south-west and south-east corners beside their pins, and the reference
-buffer and difference rows at the north edge. Colours mark the fetch network
-(red), stepper (blue), cost unit (orange), sweep (purple), register file
-(cyan), cache read registers (green) and feature pipe (yellow). No routed
-picture exists yet.
+The picture is the routed GDS of run r05 (`scripts/gds_picture.py`, signal
+metals M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan, the M8
+and M9 straps grey, the ten SRAM outlines dark): window banks in the west
+and east columns, the sweep-state macros along the south edge with their
+pins turned toward the sweep logic between the pairs, and the reference
+buffer and difference rows at the north edge. M7 is used mostly between
+the inner state macros, the busiest part of the level.
+`runs/layout.png` is the placed design of the same run, cells coloured by
+unit.
 
 ## Status
 
+Not signed off. The last whole `signoff run` (run r05, verdict SIGNOFF FAIL)
+failed 8 of its 28 applicable checks. Every failing item is listed in
+`signoff/pending` with its figure.
+
 Closed: the RTL at full size (LANES = 8) passes its eleven-run bench, the
 mutant draw and coverage under `signoff`, and the bench also passes on the
-synthesized netlist from three random starts and from all ones (`signoff`
-gatesim, synthesized half). The RTL and the outline are frozen (below).
-Run r05 takes the level at 1.0 GHz through clock trees for both clocks,
-balanced to one insertion delay with the SRAM clock pins hung on the
-register tree, setup and hold repair at SS and FF, and global routing on M2
-to M7 with no overflow, where setup and hold are met on the routes'
-estimate (+1.8 ps and +5.0 ps). The 16 scan chains shift a pattern through
-on the final netlist.
+synthesized and on the final netlist from three random starts and from all
+ones (`signoff` gatesim, 22 of 22 items). The RTL and the outline are
+frozen (below). Run r05 takes the level at 1.0 GHz through clock trees for
+both clocks, balanced to one insertion delay with the SRAM clock pins hung
+on the register tree, setup and hold repair at SS and FF, global routing
+on M2 to M7 with no overflow, two detailed-routing passes, fill and a GDS.
+In the whole sign-off run of that GDS, in both modes, these checks pass:
+lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
+placement, grid, macros, power (146 mW), crossings, parasitics, corners,
+sdc, constrained, exceptions and goals. The 16 scan chains shift a pattern
+through on the final netlist.
 
-Open, and not signed off: detailed routing is not clean. The stage ran two
-passes (1 hour 29 minutes on 14 threads, 47.6 GB at its peak), which took
-the router's count from 38,813 to 7,042 violations, most of them on M2 to
-M4. The final database, netlist, SPEF and a GDS exist for run r05, but they
-carry those violations, and on the extracted parasitics the flow's timing
-misses setup by 17.9 ps (two clock-gate enables of the output slots) and
-hold by 28.4 ps (15 ends at FF), with 305 slew and 31 capacitance misses on
-fetch-network nets. No ECO round has been run. The whole `signoff run` of
-the routed level has not been made, so DRC, LVS, IR drop and power are
-unmeasured by it, and `signoff/pending` has not been written. CI covers the
-flow through placement only.
+Open (run r05, `runs/r05_routed.rst`):
+
+- Detailed routing is not clean. Two passes (1 hour 29 minutes on 14
+  threads, 47.6 GB at the peak) left 7,042 router violations. `signoff`
+  counts what they leave as 443 shorts and 38 failing LEF rule items in
+  `routing`, 318 shorts in `lvs` and 19 failing rules in `drc` (160 of
+  800 windows), all at the router's leftovers.
+- Static IR drop is 9.08% on VDD and 9.83% on VSS against 3%. The drop is
+  spread over the core: the M5 and M6 straps stand 10.8 um apart, five and
+  two and a half times the platform grid's pitch. A denser grid changes the
+  floorplan stage, so it needs a whole new run.
+- Slack: setup -24.6 ps at two output-slot clock-gate enables (SS), hold
+  -22.7 ps (SS), -17.6 ps (TT) and -15.3 ps (FF, 27 ends) at fetch-line
+  scan inputs. Electrical: 299 slew and up to 37 capacitance misses in the
+  fetch network. Clocks: 92.2 ps of slew at TT on two feature-pipe clock
+  pins against 60 ps.
+- The ECO stage (`flow/eco.tcl`, between detailed routing and finish)
+  repairs setup, hold, slew and capacitance on the extracted routes
+  (flow figures in `runs/r06_eco.rst`). Its first form kept the routed
+  wires and rerouted only the changed nets; the router then stopped on
+  broken connectivity in thousands of untouched nets. It now takes every
+  signal wire off and routes the level again from its global routes. No
+  whole sign-off run has judged its result yet.
+- The `structure` item of r05 (four constant AXI4-Lite response bits) is
+  closed by an `[[allow]]` entry with its reason; the next whole run will
+  show it.
 
 Known weaknesses: the mutant draw of the current RTL leaves one survivor in
 the control logic, the lost reset of `u_cost.sad_valid`. That register is a
@@ -67,12 +90,15 @@ review finding or a failing test.
 ## Targets and results
 
 Figures come from run r05 (flow of commit 3cec109, RTL of a58516c) unless the
-row says otherwise; `runs/` has the records.
+row says otherwise; `runs/` has the records. The whole sign-off run of r05
+was made on the tree of commit cec73c2, with the configuration's `flow`
+variable already added and the `[[allow]]` entry for the response bits not
+yet; `runs/signoff.csv` holds its figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | 1.0 GHz | setup WNS -17.9 ps, TNS -25 ps extracted after two routing passes (+1.8 ps on the global routes); flow constraints, both modes' paths | r05, `finish.tcl` |
-| hold at FF, 10 ps uncertainty | no violation | WNS -28.4 ps, TNS -57 ps, 15 ends, extracted (+5.0 ps on the global routes) | r05 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | 1.0 GHz | `signoff` slack: setup -24.6 ps at SS, 2 of 41,642 ends (func); flow's extracted figure -17.9 ps, +1.8 ps on the global routes | r05, whole sign-off run |
+| hold, every corner, 10 ps uncertainty | no violation | `signoff` slack: -22.7 ps at SS, -17.6 ps at TT, -15.3 ps at FF (27 ends), both modes; flow's extracted figure -28.4 ps | r05, whole sign-off run |
 | AXI4-Lite clock, synchronous, 900 ps in and out | 500 MHz | met on the global routes; both trees at a mean of 477 and 480 ps at SS | r05, `reports/clock_tree.txt` |
 | pixel stream 450 ps, depth stream 400 ps, feature bus 550 ps | port budgets | met on the global routes | r05 |
 | throughput, one plane of four views | 522.2 cycles at 8 lanes | 514.5 (tile_cycles 32,928 at 64 planes) | bench `workload` |
@@ -82,9 +108,10 @@ row says otherwise; `runs/` has the records.
 | outline | 1.3:1 | 314.28 x 241.92 um, frozen | r05 |
 | signal layers M1-M7, M8 and M9 power | | held by the flow settings and the floorplan check; global route uses M2-M7 | r05 |
 | global route overflow | none | 0 after 7 extra iterations (13,221 in r04) | r05 |
-| detailed route | no violation | 7,042 after two passes (38,813 after the first) | r05, open |
+| detailed route | no violation | router: 7,042 after two passes (38,813 after the first); `signoff` routing: 443 shorts, 38 rule items; lvs: 318 shorts; drc: 19 rules on 160 of 800 windows | r05, open |
 | SLVT share | at most 32% | 20.59% | r05, `scripts/slvt_share.tcl` |
-| static IR drop per rail | 3% | not run | |
+| static IR drop per rail | 3% | VDD 9.08%, VSS 9.83% at 146 mW | r05, whole sign-off run, open |
+| power on the bench workload at 1.0 GHz | report | 145.7 mW | r05, whole sign-off run |
 | cache-to-lane slack by bank and lane, SS | report | worst 357.8 ps placed, `runs/r05_cache_lane_slack.txt` | r05 |
 | size | about 50,000 placed cells | 149,214 cells after global routing, 131,831 synthesized; `signoff` size passes (124,090 of 150,000 without buffers) | r05 |
 
@@ -130,8 +157,8 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make unit` | unit benches of each unit (about three minutes) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, placement, chains |
-| `make cts`, `make route`, `make final` | clock trees and their repair, global and detailed routing, fill with the final views and the GDS |
-| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the own checks on the final database (outside CI, about three hours) |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees and their repair, global and detailed routing, the ECO round on the extracted routes, fill with the final views and the GDS |
+| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the own checks on the final database (outside CI, about eight hours: three to the routed database, two for the ECO round, three and a half for the whole run at 6 cores) |
 | `make views` | abstract LEF and one Liberty timing model per corner for the SoC, from the final database |
 | `make slvt-share utilization cache-lane-slack cell-classes` | own checks on the placed database, or on another with `CHECKED_DB=` |
 | `make scan-shift-check` | shift through every chain of the final netlist |
