@@ -62,4 +62,77 @@ routes, four passes (0 to 3).
 Routing the whole level again
 -----------------------------
 
-RESULT_PENDING
+With every signal wire taken off (150,042 nets), the router started from
+the global routes again. Its passes, on 14 threads with up to 6 GB in swap
+(peak 47.7 GB)::
+
+    pass   violations   time
+    0          39,660   43 min
+    1           7,264   52 min
+    2           5,976   28 min
+    3           1,378   17 min
+
+The first two passes match r05's (38,813 and 7,042). The third took the
+count down by only 18%, the fourth by 77%, and the stage took 2 h 21 min
+of routing in all. By rule, after pass 2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    149      0    102      0      9      0      2
+    EOL                  0    227      0    107      0    125      0     20      0      1      0
+    Metal Spacing      182    108      0    306      0    241      0     49      0     13      0
+    Rect Only            0    249      0    179      0    628      0    241      0      3      0
+    Short                0    205      9     95      2    123      2      9      1     13      0
+    eolKeepOut           0    962      0    351      0    565      0     79      0      9      0
+
+and after pass 3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+    CutSpcTbl            0      0      0      0     14      0      5      0      0
+    EOL                  0     13      0     10      0      5      0      2      0
+    Metal Spacing        7     15      0     31      0     79      0     17      2
+    Recheck              1     30      0     17      0      2      0      0      0
+    Rect Only            0    138      0     51      0    493      0    245      0
+    Short                0     29      1     14      0      9      0      1      3
+    eolKeepOut           0     74      0     32      0     32      0      6      0
+
+Rectangle-only misses are 927 of the 1,378 left, 738 of them on M4 and M5,
+and they fell least from pass 2 (869 on M4 and M5). The examples that
+``signoff``'s routing check printed for this rule in r05 are all tree nets
+(``clknet_0_clk``, ``clknet_0_s_axil_aclk``, a delay buffer's net), and
+the tree's trunks carry the double-width rule, so the rule's wide wires are
+the likely cause. That has not been tested by a run without the rule.
+End-of-line keep-out on M2, where the cells' pins and the followpin rails
+crowd the layer, fell from 962 to 74.
+
+Final views
+-----------
+
+The finish stage filled the rows, wrote the final database, DEF, netlist
+and SPEF, and streamed the GDS (``runs/r06_routed.png``). With the SPEF
+read for each corner and the flow constraints, against r05's figures on
+the same lines::
+
+    r05  final, extracted: setup WNS -17.9 ps TNS -25 ps, hold WNS -28.4 ps TNS -57 ps
+    r06  final, extracted: setup WNS 28.6 ps TNS 0 ps, hold WNS -7.5 ps TNS -8 ps
+
+One hold end is left, the same scan input as in r05
+(``u_fetch/line_bottom[146]/SI`` from ``scan_in[3]``, -7.5 ps at FF); the
+repair had set it to +5 ps on placement estimates, and the new routes took
+12.5 ps of that back. The electrical report lists 33 slew misses (worst
+333.7 ps against 320, fetch-network nets), against 305, and no capacitance
+miss, against 31. The router's 1,378 violations are in this GDS. No
+``signoff run`` has judged it yet.
+
+Own checks on the final database: SLVT share 20.54% of 149,578 cells
+(``scripts/slvt_share.tcl``, macros, taps and fill left out) and
+utilization 51.99% with the tree, repairs and ECO buffers against 46.93% at
+the start (``scripts/utilization.tcl``). Cells by class
+(``scripts/cell_classes.tcl``, taps and fill left out)::
+
+    stage    logic    flops  clock gate  tie  repair  hold   tree   macros  total
+    r05      111,983  19,498        376    4   4,003  8,070  5,270      10  149,214
+    r06      111,983  19,498        376    4   4,179  8,268  5,270      10  149,588
+
+The scan shift check (``scripts/scan_shift_check.sh``) passes on the final
+netlist: 19,494 scan flops, all on the 16 chains, each shifting a pattern
+through (compile 261 s).

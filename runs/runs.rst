@@ -20,6 +20,9 @@ r04   8755a33   clock trees, hold repair,       global     -48.1     -48       -
 r05   3cec109   state macros toward the sweep,  GDS, two   -17.9     -25       -28.4     0         7,042   16,560 um2  149,214
                 feature stages by region        routing    (+1.8     (0 at     (+5.0 at            router
                                                 passes     at GR)    GR)       GR)                 count
+r06   2ede08d   ECO on the extracted routes,    GDS, four  +28.6     0         -7.5      0         1,378   16,560 um2  149,588
+                every net routed again          routing                        (1 end)   (incr.)   router
+                                                passes                                             count
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of r05 (``r05_routed.rst``, ``signoff.csv``) ended
@@ -30,6 +33,6 @@ item. Its slack figures are setup -24.6 ps and hold -22.7 ps, both at SS.
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
 ``r06_eco.rst``. The DRC
-column of r05 is the router's own count after its second pass, and its
+column of r05 and r06 is the router's own count after its last pass, and their
 timing is extracted, with the global-route figures in brackets. Cell area is that of synthesis.
 Cells are counted at the last stage reached, taps left out.

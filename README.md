@@ -9,17 +9,17 @@ arrive over AXI4-Lite. The SoC's 265-bit feature bus passes through the block
 in exactly two cycles. The level `rhinestone_dpe` is hardened flat on ASAP7 at
 1.0 GHz with ten SRAM macros.
 
-![routed layout of run r05](runs/r05_routed.png)
+![routed layout of run r06](runs/r06_routed.png)
 
-The picture is the routed GDS of run r05 (`scripts/gds_picture.py`, signal
+The picture is the routed GDS of run r06 (`scripts/gds_picture.py`, signal
 metals M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan, the M8
 and M9 straps grey, the ten SRAM outlines dark): window banks in the west
 and east columns, the sweep-state macros along the south edge with their
 pins turned toward the sweep logic between the pairs, and the reference
 buffer and difference rows at the north edge. M7 is used mostly between
 the inner state macros, the busiest part of the level.
-`runs/layout.png` is the placed design of the same run, cells coloured by
-unit.
+`runs/r05_routed.png` is r05's GDS and `runs/layout.png` r05's placed
+design, cells coloured by unit.
 
 ## Status
 
@@ -41,7 +41,7 @@ placement, grid, macros, power (146 mW), crossings, parasitics, corners,
 sdc, constrained, exceptions and goals. The 16 scan chains shift a pattern
 through on the final netlist.
 
-Open (run r05, `runs/r05_routed.rst`):
+Open (runs r05 and r06, `runs/r05_routed.rst`, `runs/r06_eco.rst`):
 
 - Detailed routing is not clean. Two passes (1 hour 29 minutes on 14
   threads, 47.6 GB at the peak) left 7,042 router violations. `signoff`
@@ -57,13 +57,19 @@ Open (run r05, `runs/r05_routed.rst`):
   scan inputs. Electrical: 299 slew and up to 37 capacitance misses in the
   fetch network. Clocks: 92.2 ps of slew at TT on two feature-pipe clock
   pins against 60 ps.
-- The ECO stage (`flow/eco.tcl`, between detailed routing and finish)
-  repairs setup, hold, slew and capacitance on the extracted routes
-  (flow figures in `runs/r06_eco.rst`). Its first form kept the routed
-  wires and rerouted only the changed nets; the router then stopped on
-  broken connectivity in thousands of untouched nets. It now takes every
-  signal wire off and routes the level again from its global routes. No
-  whole sign-off run has judged its result yet.
+- Run r06 (`runs/r06_eco.rst`, flow of commit 2ede08d) adds the ECO stage
+  (`flow/eco.tcl`, between detailed routing and finish). It repairs slew,
+  capacitance, setup and hold on the extracted routes, then takes every
+  signal wire off and routes the level again (four passes, 2 h 21 min).
+  The flow's extracted figures go from r05's setup -17.9 ps, hold
+  -28.4 ps (15 ends), 305 slew and 31 capacitance misses and 7,042 router
+  violations to setup +28.6 ps, hold -7.5 ps (one scan input), 33 slew
+  misses, none of capacitance and 1,378 router violations, 927 of them
+  rectangle-only misses, most on M4 and M5. No whole sign-off run has
+  judged r06 yet, so `signoff/pending` still gives r05's figures. The
+  stage's first form, which rerouted only the changed nets over the kept
+  wiring, stopped on broken connectivity in 21,623 nets after one pass;
+  the cause was not found.
 - The `structure` item of r05 (four constant AXI4-Lite response bits) is
   closed by an `[[allow]]` entry with its reason; the next whole run will
   show it.
@@ -89,27 +95,27 @@ review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run r05 (flow of commit 3cec109, RTL of a58516c) unless the
-row says otherwise; `runs/` has the records. The whole sign-off run of r05
+Figures come from run r05 (flow of commit 3cec109, RTL of a58516c) and run
+r06 (flow of commit 2ede08d, same RTL) as each row says; `runs/` has the records. The whole sign-off run of r05
 was made on the tree of commit cec73c2, with the configuration's `flow`
 variable already added and the `[[allow]]` entry for the response bits not
 yet; `runs/signoff.csv` holds its figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | 1.0 GHz | `signoff` slack: setup -24.6 ps at SS, 2 of 41,642 ends (func); flow's extracted figure -17.9 ps, +1.8 ps on the global routes | r05, whole sign-off run |
-| hold, every corner, 10 ps uncertainty | no violation | `signoff` slack: -22.7 ps at SS, -17.6 ps at TT, -15.3 ps at FF (27 ends), both modes; flow's extracted figure -28.4 ps | r05, whole sign-off run |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30/10 ps uncertainty | 1.0 GHz | r06 flow, extracted: setup +28.6 ps. r05 `signoff` slack: setup -24.6 ps at SS, 2 of 41,642 ends (func) | r06 `finish.tcl`; r05 whole sign-off run |
+| hold, every corner, 10 ps uncertainty | no violation | r06 flow, extracted (SS and FF): -7.5 ps, one scan input. r05 `signoff` slack: -22.7 ps at SS, -17.6 ps at TT, -15.3 ps at FF (27 ends), both modes | r06 `finish.tcl`; r05 whole sign-off run, open |
 | AXI4-Lite clock, synchronous, 900 ps in and out | 500 MHz | met on the global routes; both trees at a mean of 477 and 480 ps at SS | r05, `reports/clock_tree.txt` |
 | pixel stream 450 ps, depth stream 400 ps, feature bus 550 ps | port budgets | met on the global routes | r05 |
 | throughput, one plane of four views | 522.2 cycles at 8 lanes | 514.5 (tile_cycles 32,928 at 64 planes) | bench `workload` |
 | feature bus latency | exactly 2 | 2, every word | bench `feature` |
 | scan shift at 100 MHz, 16 chains | 16 | 12 chains of 1,423-1,424 on clk, 4 of 603-604 on axil_clk; each shifts a pattern through on the final netlist | r05, `scripts/scan_shift_check.sh` |
-| starting utilization | 47% | 46.93%; 51.93% after tree and repair | r05, `scripts/utilization.tcl` |
+| starting utilization | 47% | 46.93%; 51.99% in the final database with the tree, repairs and ECO buffers | r06 final, `scripts/utilization.tcl` |
 | outline | 1.3:1 | 314.28 x 241.92 um, frozen | r05 |
 | signal layers M1-M7, M8 and M9 power | | held by the flow settings and the floorplan check; global route uses M2-M7 | r05 |
 | global route overflow | none | 0 after 7 extra iterations (13,221 in r04) | r05 |
-| detailed route | no violation | router: 7,042 after two passes (38,813 after the first); `signoff` routing: 443 shorts, 38 rule items; lvs: 318 shorts; drc: 19 rules on 160 of 800 windows | r05, open |
-| SLVT share | at most 32% | 20.59% | r05, `scripts/slvt_share.tcl` |
+| detailed route | no violation | r06 router: 1,378 after four passes. r05 router: 7,042 after two; its `signoff` routing: 443 shorts, 38 rule items; lvs: 318 shorts; drc: 19 rules on 160 of 800 windows | r06, r05, open |
+| SLVT share | at most 32% | 20.54% of 149,578 cells (r05: 20.59%) | r06 final, `scripts/slvt_share.tcl` |
 | static IR drop per rail | 3% | VDD 9.08%, VSS 9.83% at 146 mW | r05, whole sign-off run, open |
 | power on the bench workload at 1.0 GHz | report | 145.7 mW | r05, whole sign-off run |
 | cache-to-lane slack by bank and lane, SS | report | worst 357.8 ps placed, `runs/r05_cache_lane_slack.txt` | r05 |
