@@ -426,13 +426,71 @@ edge.
 Power
 ~~~~~
 
-M1 and M2 carry the followpin rails. A sparse M5 and M6 grid at 10.8 um
-joins them to the M8 and M9 mesh (1.6 um straps at a 25 um pitch), and the
-macros' M4 supply stripes reach M5 through straps at 5.4 um over each macro.
-Signals route on M2 to M7. The SoC feeds each rail from bumps on a 50 um
-pitch over the block, with 16 um pads on the M9 straps. The static drop
-budget is 3% per rail, with each 256x256 macro at 8 mW, each 64x256 and the
-256x64 at 4 mW and the 128x64 at 3 mW.
+The SoC feeds each rail from bumps on a 50 um pitch over the block, with
+16 um pads on the M9 straps of that rail. The static drop budget is 3% of
+0.7 V (21 mV) per rail. The workload draws 146 mW at TT (run r05), of which
+the SRAMs take 87 mW at the powers that sign-off assigns them: 8 mW for each
+256x256 macro, 4 mW for each 64x256 and for the 256x64, and 3 mW for the
+128x64. These are estimates, because the SRAM models are typical-only. The
+logic then draws 58 mW, or 83 mA over the 56,450 um2 of core outside the
+macros (1.5 uA/um2), and a bump carries about 7 mA on average.
+
+The grid is built from the top down:
+
+=========  ==================================  =======================================
+Layer      Straps of each rail                 Joined to
+=========  ==================================  =======================================
+M9         6.0 um wide, 25 um pitch, vertical  bumps; M8 by via arrays at every crossing
+M8         1.6 um wide, 12.5 um pitch          M5 by via stacks at every crossing
+M5         0.12 um wide, 5.4 um pitch          M2 rails by via stacks at every crossing
+M5 (SRAM)  0.12 um wide, 2.7 um pitch          SRAM M4 supply stripes, M8
+M1, M2     followpin rails, 0.018 um wide      each other
+=========  ==================================  =======================================
+
+M6 and M7 carry no straps, only the via stacks between M5 and M8. M9 keeps
+its strap centres (the bump columns), so its width is free, and M8 carries
+no signals either. M8 stays at 1.6 um because wider straps need two cuts at
+every via (the kit's minimum-cut rule starts at 1.805 um).
+
+We split the 2.5% design target (17.5 mV) as follows, with the drop that a
+hand calculation gives for the logic at 1.5 uA/um2. The sheet resistances are
+the kit's (M1 1.27, M2 0.83, M5 0.46, M8 and M9 0.40 ohm per square), and a
+via cut has 17 ohm up to V3, 12 ohm on V4 and V5 and 8 ohm on V6 and V7.
+
+===============================================  ===========  ==============
+Segment                                          Budget (mV)  Estimate (mV)
+===============================================  ===========  ==============
+bumps into M9, and M9 between bump rows          7.0          3.3
+M8 straps, feeding the M9 straps without bumps   4.0          3.1
+via stacks from M8 down to M5                    1.5          0.3
+M5 straps between M8 straps                      3.0          0.6
+M1 and M2 rails and their stacks to M5           2.0          0.3
+total                                            17.5         7.6
+===============================================  ===========  ==============
+
+Over a 256x256 SRAM the M5 straps carry 11 mA to about 40 stacks, which adds
+about 1.7 mV in M5 there. The M5 straps take about 7% of the M5 tracks (3.5%
+before), and M6 gets back the 7% that its straps took. In run r05 the south
+band used 57% of M5 and 50% of M6 on average.
+
+The previous grid had M5 and M6 straps at 10.8 um. Its M6 straps lay under
+the M8 straps and blocked the stacks of the other rail, so only 105 of about
+260 core crossings of VDD reached M8, and sign-off read 9.08% (VDD) and
+9.83% (VSS) on run r05. The drop diagnostic (``scripts/ir_diagnostic.tcl``,
+OpenROAD's solver on run r06's database after the clock tree, at a toggle
+rate of 0.1) compares the two grids with the same currents:
+
+===========  ==========  ==========  =====================================
+Grid         VDD worst   VSS worst   worst place
+===========  ==========  ==========  =====================================
+previous     17.3%       7.3%        logic between the M8 straps
+this one     1.76%       2.35%       pins of a 256x256 bank and of the
+                                     128x64 difference rows
+===========  ==========  ==========  =====================================
+
+The diagnostic spreads the logic power differently from sign-off, which
+uses the workload's activity, so only the comparison counts. Sign-off's
+drop on the next routed run is the figure of record.
 
 Clock trees
 ~~~~~~~~~~~

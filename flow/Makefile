@@ -30,7 +30,7 @@ INPUTS_synth       = $(FLOW_RTL) flow/config.mk flow/synth_clock_gate.tcl flow/c
 INPUTS_floorplan   = $(FLOW_BUILD)/1_synth.v $(wildcard constraints/*.sdc) $(COMMON) flow/floorplan.tcl
 INPUTS_macros      = $(FLOW_BUILD)/2_1_floorplan.odb $(COMMON) flow/macro_place.tcl
 INPUTS_pins        = $(FLOW_BUILD)/2_2_macros.odb $(COMMON) flow/pin_place.tcl
-INPUTS_pdn         = $(FLOW_BUILD)/2_3_pins.odb $(COMMON) flow/pdn.tcl
+INPUTS_pdn         = $(FLOW_BUILD)/2_3_pins.odb $(COMMON) flow/pdn_grid.tcl flow/pdn.tcl
 INPUTS_scan        = $(FLOW_BUILD)/2_4_pdn.odb $(COMMON) flow/scan_swap.tcl
 INPUTS_global      = $(FLOW_BUILD)/2_5_scan.odb $(wildcard constraints/*.sdc) $(COMMON) flow/global_place.tcl
 INPUTS_detail      = $(FLOW_BUILD)/3_1_global.odb $(wildcard constraints/*.sdc) $(COMMON) flow/detail_place.tcl

@@ -10,7 +10,7 @@ INPUTS_tree    = $(FLOW_BUILD)/3_3_scan.odb constraints/rhinestone_dpe.sdc $(BAC
 INPUTS_cts     = $(FLOW_BUILD)/4_1_tree.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/clock_tree.tcl flow/cts_repair.tcl
 INPUTS_groute  = $(FLOW_BUILD)/4_2_cts.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/global_route.tcl
 INPUTS_droute  = $(FLOW_BUILD)/5_1_global_route.odb $(COMMON) flow/detail_route.tcl
-INPUTS_eco     = $(FLOW_BUILD)/5_2_detail_route.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/eco.tcl
+INPUTS_eco     = $(FLOW_BUILD)/5_2_detail_route.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/extract.tcl flow/eco.tcl
 INPUTS_finish  = $(FLOW_BUILD)/5_3_eco.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/finish.tcl
 
 FINAL_VIEWS := $(addprefix $(FLOW_BUILD)/6_final.,odb def v spef)
@@ -41,6 +41,7 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(STAMPS)/droute.sha
 # Repair on the extracted routes, and the router again on what changed,
 # on the router's thread count for the same reason
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(call openroad_stage,extract)
 	$(call openroad_stage,eco,$(ROUTE_CORES))
 
 # Fill, final views and GDS

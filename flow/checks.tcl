@@ -103,3 +103,33 @@ proc check_macros {} {
         error "no macros found"
     }
 }
+
+# Pin access padding
+# Logic cells with three or more inputs in the densest modules get a site
+# of padding on their right. The router's end-of-line and keep-out misses on
+# M2 gathered where the stepper, the register file, the cost logic and the
+# sweep logic pack such cells side by side.
+proc pad_dense_cells {} {
+    global padded_modules
+    set padded 0
+    set area 0.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set site_width 0.054
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} continue
+        if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+        if {[lsearch -exact $padded_modules [lindex [split [$inst getName] /] 0]] < 0} continue
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                incr inputs
+            }
+        }
+        if {$inputs < 3} continue
+        dpl::set_padding_inst $inst 0 1
+        incr padded
+        set area [expr {$area + $site_width * [$master getHeight] / double($dbu)}]
+    }
+    puts [format "padding: %d cells, %.0f um2" $padded $area]
+}

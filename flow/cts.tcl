@@ -364,6 +364,71 @@ foreach move $moves {
 }
 estimate_parasitics -placement
 
+# Far sinks
+# A register or clock gate more than far_reach from the driver of its clock
+# net gets a leaf buffer beside it, one for each 40 um bin of such pins on a
+# net. The tree builder's clusters left the feature pipe's first stage, in
+# the south-west corner, on a trunk net driven from 131 um away, and its
+# clock slew came to 92 ps at tt against 60.
+set far_reach 50.0
+set far_bin 40.0
+set leaf_buffer BUFx4_ASAP7_75t_L
+set clock_nets {}
+set pending {}
+foreach port [list $core_port $axil_port] {
+    lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]])} {
+            set output [output_of $inst]
+            if {$output ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+set far_groups {}
+foreach net $clock_nets {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} continue
+    set origin [location_of $driver]
+    set bins [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_register $inst] && ![string match ICG* [[$inst getMaster] getName]]} continue
+        set here [location_of $iterm]
+        if {[distance $here $origin] <= $far_reach} continue
+        dict lappend bins [list [expr {int([lindex $here 0] / $far_bin)}] [expr {int([lindex $here 1] / $far_bin)}]] $iterm
+    }
+    dict for {bin pins} $bins {
+        lappend far_groups $pins
+    }
+}
+set leaf_buffers 0
+foreach pins $far_groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [location_of $iterm] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [llength $pins]
+    insert_buffer -load_pins [lmap iterm $pins {$iterm getName /}] -buffer_cell $leaf_buffer \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name clock_leaf_buffer$leaf_buffers -net_name clock_leaf$leaf_buffers
+    incr leaf_buffers
+}
+puts "$leaf_buffers leaf buffers for [llength [concat {*}$far_groups]] clock pins beyond $far_reach um"
+detailed_placement
+estimate_parasitics -placement
+
 # Clock report before repair
 set report [open $build_dir/reports/clock_tree.txt w]
 puts $report [format "%-12s %-5s %8s %8s %8s %8s" clock scene min mean max spread]

@@ -23,17 +23,18 @@ puts [timing_summary "before repair"]
 # Hold is repaired with a small margin here and again on the global routes.
 # A margin of 15 ps put a buffer on nearly every scan input (10,555 of them),
 # because a flop's own clock-to-output at ff is hardly more than that.
-repair_design
+repair_design {*}$electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $tree_hold_margin
 
 # Trunks
-# Nets of the ungated trees that branch to two or more tree buffers are
-# routed at double width and spacing, to halve their resistance and
-# coupling. The nets to clock gates and registers stay at the default,
-# because they crowd the busy corners (the AXI4-Lite registers) and the
-# global router would take the rule off them anyway.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Nets of the ungated trees that branch to two or more tree buffers get
+# double spacing, to halve their coupling. Their width stays at the default,
+# because the kit's width tables on M4 to M7 allow only the minimum width or
+# five times it, and double-width trunks broke the rectangle-only rule on M4
+# and M5. The nets to clock gates and registers keep the default rule, since
+# they crowd the busy corners (the AXI4-Lite registers).
+create_ndr -name clock_trunk -spacing *2
 set trunks 0
 foreach port [list $core_port $axil_port] {
     lassign [clock_tree $port] nets branches
@@ -50,7 +51,7 @@ foreach port [list $core_port $axil_port] {
         }
     }
 }
-puts "$trunks clock trunk nets at double width and spacing"
+puts "$trunks clock trunk nets at double spacing"
 
 detailed_placement
 check_placement -verbose

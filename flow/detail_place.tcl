@@ -10,13 +10,14 @@ set_dont_use $dont_use_cells
 
 # The halos and pin channels of facing macros leave holes of up to 70 um
 # without rows, where global placement can leave a few cells.
+pad_dense_cells
 detailed_placement -max_displacement {80 40}
 
 # Setup repair
 # The first repair with real loads. Synthesis leaves linear buffer chains on
 # wide selects, which repair_timing rebuilds once it sees their wires.
 estimate_parasitics -placement
-repair_design
+repair_design {*}$electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 8
 detailed_placement -max_displacement {80 40}
 optimize_mirroring

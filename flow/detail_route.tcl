@@ -7,14 +7,10 @@ if {![grt::have_routes]} {
     error "5_1_global_route.odb holds no global routes"
 }
 
-# The router reads the guides of global routing and keeps to its layers.
-# Its first pass over the level takes 38 minutes on 14 threads and leaves
-# 38,813 violations, and the second 51 minutes, leaving 7,042. Passes count
-# from 0, so an end of 1 runs those two and no more, to leave time for the
-# final views in the same session. What they leave is reported.
-set passes 1
+# The router reads the guides of global routing, keeps to its layers and
+# runs its passes to its own end.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $passes -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 
 # Violations left by the router
 set violations 0

@@ -18,17 +18,14 @@ set ::clock_tree_built 1
 read_constraints $::env(DPE_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics extracted from the routed wires, read for each corner as in the
-# final report. Nets that the repair changes are estimated from their
-# placement: estimates from their new global routes stopped with RSZ-0074
-# (a route that reached 3 of a net's 4 pins).
+# Parasitics extracted from the routed wires in a session of their own,
+# read for each corner as in the final report. Nets that the repair changes
+# are estimated from their placement: estimates from their new global routes
+# stopped with RSZ-0074 (a route that reached 3 of a net's 4 pins).
 set spef $build_dir/5_2_detail_route.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach scene {ss ff} {
+foreach scene {ss tt ff} {
     read_spef -corner $scene $spef
 }
-file delete $spef
 est::set_parasitics_src placement
 
 proc electrical_summary {stage} {
@@ -56,9 +53,9 @@ foreach inst [$block getInsts] {
 
 # Repair, with the changed nets routed globally as it goes
 global_route -start_incremental
-repair_design
+repair_design {*}$electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and changed cells are legalized; the rest are held in place.
 set held {}
@@ -77,24 +74,33 @@ foreach inst $held {
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
-# Cells that the repair added or changed
+# Cells that the repair added or changed, and the nets on their pins
 set changed 0
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
         incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched $net 1
+            }
+        }
     }
     dict unset before $name
 }
 puts "eco: $changed cells added or changed, [dict size $before] removed"
 
-# Every signal wire is taken off and the level is routed again from its
-# global routes. Routing only the changed nets beside the kept wires ran one
-# pass of 1 h 26 min and then stopped on "checkConnectivity break" in
-# thousands of nets that the repair had not touched.
+# Wires of the touched nets are taken off, and the router connects them
+# again beside the kept wiring. With eco_reroute_all set, every signal wire
+# goes and the level is routed again from its global routes.
 set unwired 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {!$eco_reroute_all && ![dict exists $touched $net]} {
         continue
     }
     set wire [$net getWire]
@@ -109,10 +115,7 @@ global_connect
 check_supplies
 check_constraints
 
-# Passes count from 0. The first two took 38 and 51 minutes in run r05 and
-# left 7,042 violations; two more show whether the count keeps falling.
-set passes 3
-detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -droute_end_iter $passes -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1
 
 set violations 0
 if {[file exists $build_dir/reports/eco_route_drc.rpt]} {

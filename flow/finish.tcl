@@ -30,15 +30,15 @@ read_constraints $::env(DPE_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach scene {ss ff} {
+foreach scene {ss tt ff} {
     read_spef -corner $scene $build_dir/6_final.spef
 }
 set reports $build_dir/reports
 puts [timing_summary "final, extracted"]
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $reports/final_setup.txt
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/final_setup.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $reports/final_hold.txt
-report_checks -path_delay min -scenes ff -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/final_hold.txt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/final_hold.txt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area
 

@@ -55,7 +55,7 @@ foreach stage {1 2} {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$electrical_margins
 global_connect
 
 check_macros

@@ -93,9 +93,9 @@ puts [timing_summary "global route, before repair"]
 
 # Repair on the routed parasitics, rerouting only the nets it touches
 global_route -start_incremental
-repair_design
+repair_design {*}$electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 

@@ -235,7 +235,7 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
 
 # Long chain ends get repeaters, then everything is legalized again.
 estimate_parasitics -placement
-repair_design
+repair_design {*}$electrical_margins
 
 # Every chain's SI wire is a new load on the output of a scanned flop, some
 # of them on critical functional paths (the core reset level to the stream

@@ -34,12 +34,15 @@ set edge_layer M5
 set pin_depth 0.3
 
 # Power grid
+# Widths and pitches of each rail's straps, interleaved with the other
+# rail's; an offset places a strap's centre from the core's corner. The
+# core has no M6 straps: M5 reaches M8 through stacks at every crossing.
 set rail_width 0.018
-set grid_m5 {width 0.12 pitch 10.8 offset 2.7}
-set grid_m6 {width 0.288 pitch 10.8 offset 2.7}
-set grid_m8 {width 1.6 pitch 25.0 offset 6.25}
-set grid_m9 {width 1.6 pitch 25.0 offset 6.25}
-set macro_strap_m5 {width 0.12 pitch 5.4 offset 1.35}
+set grid_m5 {width 0.12 pitch 5.4 offset 1.35}
+set grid_m6 {}
+set grid_m8 {width 1.6 pitch 12.5 offset 6.25}
+set grid_m9 {width 6.0 pitch 25.0 offset 6.25}
+set macro_strap_m5 {width 0.12 pitch 2.7 offset 0.675}
 
 # Scan
 # Chains by clock domain, as scan_in and scan_out bit numbers.
@@ -63,3 +66,23 @@ set power_only_layers {M8 M9}
 # off, so both stay off for CI. place_options takes them back.
 set place_density 0.60
 set place_options {}
+
+# Many-input cells of these modules get a site of padding for pin access.
+set padded_modules {u_stepper u_regs u_cost u_sweep}
+
+# Repair
+# Slew and capacitance are repaired to 80% of the Liberty limits, because
+# the placement and route estimates read low: the fetch network's select
+# nets came out of extraction up to 17% over the limit. Hold margins are in
+# ps. The routes took back 12.5 ps of the margin set at global routing, and
+# the ECO's margin is set on extracted wires.
+set electrical_margins {-slew_margin 20 -cap_margin 20}
+set tree_hold_margin 5
+set route_hold_margin 8
+set eco_hold_margin 10
+
+# ECO
+# The ECO routes only the nets on changed cells. Set to 1, it routes the
+# whole level again.
+set eco_reroute_all 0
+

@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] checks.tcl]
 
-# open.tcl has read the slow libraries into the one default scene. The fast
-# ones are read beside them, and each corner becomes a scene of its own
-# (ss for setup, ff for hold), because this OpenSTA refuses define_corners
-# once a library is read.
+# open.tcl has read the slow libraries into the one default scene. The
+# typical and fast ones are read beside them, and each corner becomes a
+# scene of its own, because this OpenSTA refuses define_corners once a
+# library is read. Setup binds at ss, and hold is repaired at all three
+# corners that sign-off checks.
 proc corner_libraries {corner} {
     global platform_dir vt_flavours sram_masters
     set files {}
@@ -23,15 +24,18 @@ proc corner_libraries {corner} {
     return $files
 }
 
-foreach file [corner_libraries FF] {
-    if {![string match *fake* $file]} {
-        read_liberty $file
+foreach corner {TT FF} {
+    foreach file [corner_libraries $corner] {
+        if {![string match *fake* $file]} {
+            read_liberty $file
+        }
     }
 }
 define_scene ss -mode default -liberty [corner_libraries SS]
+define_scene tt -mode default -liberty [corner_libraries TT]
 define_scene ff -mode default -liberty [corner_libraries FF]
 
-# Worst and total slack over both scenes (setup binds at ss, hold at ff)
+# Worst and total slack over the scenes
 proc timing_summary {stage} {
     set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

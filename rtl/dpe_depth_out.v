@@ -41,7 +41,16 @@ module dpe_depth_out (
         end
     end
 
-    // entries move toward the head on every pop
+    // Entries move toward the head on every pop. The slot clock gates are
+    // enabled from registered state and dr_valid alone: a gate's enable is
+    // latched while the clock is low, ahead of the slot registers' own clock,
+    // so a port input with its full budget cannot reach it. A slot is enabled
+    // whenever it could take a beat, whatever the pop, and the pop picks its
+    // data, or its own value, at the registers' D pins.
+    wire [ENTRIES-1:0] free_if_held   = ~occupied & {occupied[ENTRIES-2:0], 1'b1};
+    wire [ENTRIES-1:0] free_if_popped = ~behind & {behind[ENTRIES-2:0], 1'b1};
+    wire [ENTRIES-1:0] may_load       = ({ENTRIES{dr_valid}} & (free_if_held | free_if_popped)) | behind;
+
     generate
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : slot
             reg  [WIDTH-1:0] beat;
@@ -50,13 +59,16 @@ module dpe_depth_out (
 
             dpe_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (target[entry] | advance),
+                .enable      (may_load[entry]),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 
             always @(posedge slot_clk) begin
-                beat <= target[entry] ? {dr_last, dr_data} : following[entry*WIDTH +: WIDTH];
+                if (target[entry])
+                    beat <= {dr_last, dr_data};
+                else if (advance)
+                    beat <= following[entry*WIDTH +: WIDTH];
             end
 
             assign contents[entry*WIDTH +: WIDTH] = beat;

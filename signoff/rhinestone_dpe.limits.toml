@@ -96,3 +96,11 @@ max = 522.2
 figure = "bench_feature_latency"
 min = 2
 max = 2
+
+# Outline frozen with the RTL: 47% utilization of the synthesized cells plus
+# 18,380 um2 of macros at 1.3:1 gives a 312.12 x 239.76 um core inside a
+# 314.28 x 241.92 um die.
+[[goal]]
+figure = "die_area_um2"
+min = 76000
+max = 76060
