@@ -377,11 +377,14 @@ whole multiples of 1.08 um (20 sites, 4 rows) with a 1.08 um margin, the core
 is 312.12 x 239.76 um and the die 314.28 x 241.92 um.
 
 The RTL is frozen at the sources of commit a58516c, which synthesize to
-131,831 cells and 16,560 um2 of cell area. The outline above is frozen with
-it, and ``frozen_die`` in ``flow/settings.tcl`` holds it, so the floorplan no
-longer follows the synthesized area. A later RTL change needs a reason from
-a report, a review finding or a failing test, and is listed in
-``runs/runs.rst`` with its run.
+131,831 cells and 16,560 um2 of cell area. The planned size of about 50,000
+placed cells is corrected to about 132,000 synthesized and 150,000 placed
+cells, the level as built with ``LANES`` = 8 (about 149,600 placed in run
+r06). The design was neither padded nor cut to reach either figure. The
+outline above is frozen with the RTL, and ``frozen_die`` in
+``flow/settings.tcl`` holds it, so the floorplan no longer follows the
+synthesized area. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is listed in ``runs/runs.rst`` with its run.
 
 The macros are placed from the data flow. Every macro's pins lie along its
 left edge on M4, so a macro is placed R0 (pins west) or MY (pins east) and

@@ -1,0 +1,430 @@
+Rhinestone-DPE integration notes
+================================
+
+Rhinestone-DPE is delivered as one flat hard block, ``rhinestone_dpe``, on
+ASAP7 with its ten SRAM macros inside. The SoC places it across the path of
+the ISP-to-NPU feature bus, which enters on the west edge and leaves on the
+east edge after two register stages in the block. The pixel stream, the
+depth stream, AXI4-Lite, both clocks and both resets enter on the north edge,
+and the scan ports are on the south edge. The behaviour at the ports is
+specified in the interface document, and the reasons for the floorplan are
+in the specification, section Floorplan.
+
+The block is not signed off. The open items are listed with their figures
+at the end, under Not signed off.
+
+Sign-off figures come from the whole sign-off run of r05, and the flow's
+figures after its ECO round from run r06. Run r06 continued from the routed
+database of r05, so the two runs share the outline, pins, power grid, clock
+trees and scan chains. The kit's SRAMs have a typical Liberty view only,
+which also serves the SS and FF analyses, and no layout. Figures that rest
+on them are marked as estimates.
+
+Outline
+-------
+
+=============  ===========================================================
+item           value
+=============  ===========================================================
+die            314.28 x 241.92 um (76,030.6 um2), origin at the south-west
+               corner
+core           312.12 x 239.76 um, 1.08 um inside the die on each side
+aspect ratio   1.3:1, wider east-west
+macros         ten, 18,380 um2
+utilization    46.93% at the start, 51.99% in the final database of r06
+               with the tree, repair and ECO cells
+=============  ===========================================================
+
+The outline was frozen with the RTL at commit a58516c and stays fixed in
+later runs. The window banks stand in two columns flush with the north edge,
+x = 1.08 to 34.33 um in the west and 279.95 to 313.20 um in the east, down to
+y = 72.8 um. The four sweep-state macros sit on the south edge between
+x = 44.33 and 269.95 um, up to y = 47.9 um. The reference buffer and the
+difference rows sit on the north edge between x = 130.42 and 175.50 um.
+
+Pins
+----
+
+All 872 signal pins lie on the die edge, 0.3 um deep, as placed in r05 and
+kept in r06. Each stretch takes its pins in the order listed, west to east
+on the north and south edges and south to north on the west and east edges.
+The pins are spread evenly and moved to the nearest routing track of their
+layer, so the pitch is a mean.
+
+======  =====================  =====  ==========================================  ====  ======
+edge    stretch (um)           layer  ports in order                              pins  pitch
+                                                                                        (um)
+======  =====================  =====  ==========================================  ====  ======
+west    y = 1.08 to 42.92      M4     ``feat_in``, even positions                 133   0.315
+west    y = 1.08 to 42.92      M6     ``feat_in``, odd positions                  132   0.317
+east    y = 1.08 to 42.92      M4     ``feat_out``, even positions                133   0.315
+east    y = 1.08 to 42.92      M6     ``feat_out``, odd positions                 132   0.317
+north   x = 54.33 to 120.42    M5     ``s_axis_pix_tdata`` bits 0 to 127,         133   0.497
+                                      ``s_axis_pix_tvalid``,
+                                      ``s_axis_pix_tlast``,
+                                      ``s_axis_pix_tready``, ``rst_n``, ``clk``
+north   x = 185.50 to 259.95   M5     ``s_axil_aclk``, ``s_axil_aresetn``, the    175   0.425
+                                      AXI4-Lite ports in the order of the
+                                      interface document,
+                                      ``m_axis_depth_tready``,
+                                      ``m_axis_depth_tvalid``,
+                                      ``m_axis_depth_tlast``,
+                                      ``m_axis_depth_tdata`` bits 0 to 63
+south   x = 2.16 to 34.33      M5     ``scan_en``, ``scan_mode``, ``scan_in``     18    1.787
+                                      bits 0 to 15
+south   x = 279.95 to 312.12   M5     ``scan_out`` bits 0 to 15                   16    2.011
+======  =====================  =====  ==========================================  ====  ======
+
+The feature bus takes the lowest 44 um of the west and east edges, below the
+bank columns. Its 265 signals are numbered in bus order, data bits 0 to 255,
+then valid, then sideband bits 0 to 7. Even positions go on M4 and odd ones
+on M6, so data bit 0 is the lowest pin and the sideband is at the top. Bit
+``k`` of ``feat_in`` and of ``feat_out`` sit at the same height, so the SoC can
+run the bus straight into the west pins and straight out of the east ones.
+
+The two clock pins stand on either side of the reference buffer and the
+difference rows, ``clk`` at x = 120.2 um and ``s_axil_aclk`` at x = 185.7 um.
+
+Keep-outs
+---------
+
+The abstract LEF obstructs all layers from M1 to M9 over the whole outline.
+Signals use M1 to M7 and the power grid M8 and M9, so there is no channel
+across, and the SoC routes nothing over the block. A parent wire threaded
+between the block's wires would also couple to nets that the block's SPEF
+does not know. The SoC's bump pads land on the block's M9 straps at the
+sites given under Power.
+
+Inside the outline the flow keeps a 10 um halo around each macro and a 20 um
+pin channel in front of each macro's pin edge, and it leaves out row pieces
+narrower than 14 um, since they would get no taps.
+
+Power
+-----
+
+VDD and VSS come from the SoC's bumps on a 50 um pitch, with 16 um pads
+centred on every other M9 strap of the rail. The two rails are staggered by
+half a pitch. Sign-off feeds each bump at three points along its strap, at
+the centre and 6 um to either side (90 points for VDD, 84 for VSS). The
+power grid stage writes these points out, and ``make signoff`` checks them
+against the sign-off configuration.
+
+====  =====  ==========================  ===========================
+rail  bumps  x (um)                      y (um)
+====  =====  ==========================  ===========================
+VDD   30     19.83 + 50 i, i = 0 to 5    25 + 50 j, j = 0 to 4
+VSS   28     7.33 + 50 i, i = 0 to 6     50 + 50 j, j = 0 to 3
+====  =====  ==========================  ===========================
+
+The top of the grid is a mesh of 1.6 um straps on M8 (east-west) and M9
+(north-south). On each layer a rail has one strap every 25 um, and the VDD
+and VSS straps alternate 12.5 um apart. On M9 the VSS straps stand at
+x = 7.33 + 25 n um and the VDD straps at x = 19.83 + 25 n um.
+
+Below M8, as built in run r05 and kept in r06, M1 and M2 carry the followpin
+rails. They reach the mesh through M5 straps 0.12 um wide and M6 straps
+0.288 um wide, both at 10.8 um per rail. Over each SRAM, M5 straps at 5.4 um
+pick up the macro's M4 supply stripes. M7 has no straps.
+
+Sign-off measures power on the testbench's workload run (four tiles of 64
+planes, 133 us) at the typical corner, with the run's activity on the final
+netlist. The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+======  ====================  ======
+mode    power                 run
+======  ====================  ======
+func    145.7 mW (estimate)   r05
+shift   not measured
+======  ====================  ======
+
+Of the 145.7 mW the SRAMs take 87.3 mW (estimate), the clock tree 13.3 mW,
+the registers 14.0 mW and the combinational cells 31.2 mW. Leakage, 1.8 mW,
+is included in these. Run r06 has not been measured for power.
+
+Sign-off adds a fixed power to each SRAM instance on top of what its typical
+Liberty view gives. These figures are included in the SRAM power above and
+in the IR drop below:
+
+======================  =================  =========  ====  =====
+macro                   use                instances  each  total
+======================  =================  =========  ====  =====
+``fakeram7_256x256``    window bank        4          8 mW  32 mW
+``fakeram7_64x256``     sweep state        4          4 mW  16 mW
+``fakeram_256x64``      reference buffer   1          4 mW  4 mW
+``fakeregfile_128x64``  difference rows    1          3 mW  3 mW
+======================  =================  =========  ====  =====
+
+The static IR drop at that power, from ideal supplies at the bump points,
+misses the specification's limit of 3% per rail:
+
+====  ================================  ================  ======
+rail  drop                              worst place (um)  run
+====  ================================  ================  ======
+VDD   9.08%, 63.6 mV (estimate)         (45.0, 93.2)      r05
+VSS   9.83%, 68.8 mV (estimate)         (181.6, 106.9)    r05
+====  ================================  ================  ======
+
+The drop is spread over the whole core rather than at one spot, which points
+to the sparse straps below M8. Because the figures start from ideal supplies
+at the bumps, the drop in the SoC down to the bumps adds to them.
+
+Clocks
+------
+
+The SoC makes ``s_axil_aclk`` from ``clk`` by dividing by two, and each rising
+edge of ``s_axil_aclk`` must be aligned with a rising edge of ``clk`` at the
+block's pins. The block times the paths between the two clocks as ordinary
+1 ns paths, and sign-off takes the clocks as related. The SDC puts both
+edges at the same time at the pins, so an offset that the SoC leaves between
+the two pins is taken from the slack of those paths. That slack has not
+been reported on its own.
+
+Each clock has its own tree. Both were built to one insertion delay, with the
+SRAM clock pins hung on the ``clk`` tree. Sign-off measures the insertion
+delay of a tree as the mean clock arrival over the block's registers, macros
+left out, midway between the early and the late arrival. The SoC balances
+the registers that drive and take the block's ports to these figures,
+because the port budgets count from them.
+
+===============  ========  ========  =================================
+clock            SS        FF        port registers from the mean,
+                                     SS and FF (limit)
+===============  ========  ========  =================================
+``clk``          435.0 ps  267.2 ps  41.2 and 23.7 ps (50 ps)
+``s_axil_aclk``  471.0 ps  284.7 ps  11.4 and 6.6 ps (100 ps)
+===============  ========  ========  =================================
+
+These are r05 sign-off figures on the extracted routes, where the two means
+lie 36 ps apart at SS and 17.5 ps apart at FF. At the tree stage of r05, on
+placement parasitics, the ``clk`` registers spread from 435.5 to 534.3 ps at
+SS and the ``s_axil_aclk`` registers from 473.0 to 489.3 ps. Run r06 kept
+the trees, but no sign-off run has measured its arrivals on the new routes.
+
+Resets
+------
+
+Each domain has an active-low reset, ``rst_n`` for the core and
+``s_axil_aresetn`` for AXI4-Lite. Assertion may be asynchronous. The logic
+and the port handshakes see a reset two clock edges after the pin falls and
+four after it rises, and a reset must be held for at least four cycles of
+its clock. While a domain is in reset, no port behind it accepts or offers a
+transfer. After an AXI4-Lite reset the readies first rise one cycle after
+the reset ends.
+
+====================  =====================================================
+reset alone           effect
+====================  =====================================================
+``rst_n``             Empties the datapath, the output FIFO and the window
+                      buffers' fill state, clears the commit flag and
+                      ``FRAME_ERROR``, and releases a held AXI4-Lite write.
+                      The pending parameters are kept.
+                      ``s_axis_pix_tready`` and ``m_axis_depth_tvalid`` are
+                      low during the reset. The first pixel beat after it
+                      is taken as the first beat of a new tile.
+``s_axil_aresetn``    Clears the pending bank, ``PLANES`` and the commit
+                      flag. The tile in progress finishes with the
+                      parameters it started with, and the next tile waits
+                      for a new commit. ``FRAME_ERROR`` is kept.
+====================  =====================================================
+
+Neither reset reaches the feature bus.
+
+The pixel source and the depth receiver must share ``rst_n`` with the block.
+After a core reset the source restarts at the first beat of a tile (beat 0
+of 1,088), and the receiver drops a depth packet that the reset cut short.
+Software must commit again after a core reset, writing the parameters first
+where they changed, because the reset cleared the commit flag. A commit
+that takes effect during a core reset is answered on B and has no effect.
+The reasons are given in the specification, section Clocks, resets and
+modes.
+
+The SDC bounds the paths from each reset pin by a 1 ns maximum delay
+without clock latency, and checks no hold on them. In scan mode the
+synchronizers are bypassed and the tester drives both reset pins directly.
+
+Feature bus
+-----------
+
+The SoC's feature bus, 256 data bits, valid and 8 sideband bits on ``clk``,
+passes through two register stages in the block with a latency of exactly
+two cycles. ``feat_out_valid`` equals ``feat_in_valid`` of two cycles earlier
+in each cycle. In a cycle in which ``feat_out_valid`` is high,
+``feat_out_data`` and ``feat_out_sideband`` equal the input of two cycles
+earlier, and between valid beats they hold their last value. The testbench
+measured a latency of 2 on each word (r05 sign-off).
+
+No reset reaches the pass-through, so the bus keeps running through a reset
+of either domain. Since nothing in it is reset, ``feat_out_valid`` is defined
+two ``clk`` cycles after the ISP side first drives ``feat_in_valid``.
+
+Stage one sits under the west bank column beside the ``feat_in`` pins and
+stage two under the east column beside the ``feat_out`` pins. The path from
+stage to stage takes the width of the die, and the 550 ps budget at each end
+covers only the short way between the pins and their stage.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by location after placement in r05
+and kept in r06. The first two flops of each reset synchronizer are left
+out, and all other registers are on the chains, 19,494 scan flops in all.
+
+============  ===============  =================================  ===============
+chains        clock            ``scan_in`` and ``scan_out`` bits  flops per chain
+============  ===============  =================================  ===============
+0 to 3        ``clk``          0 to 3                             1,424
+4 to 11       ``clk``          4 to 11                            1,423
+12 and 13     ``s_axil_aclk``  12 and 13                          604
+14 and 15     ``s_axil_aclk``  14 and 15                          603
+============  ===============  =================================  ===============
+
+The ``clk`` chains hold 17,080 flops and the ``s_axil_aclk`` chains 2,414.
+
+``scan_en`` selects shift and is held high for the whole shift. It is also
+the test enable of each clock gate. ``scan_mode`` is a static test mode,
+held high through test, which bypasses the reset synchronizers. Both are
+held low in functional use. The tester shifts at 100 MHz on both clock
+pins, with the edges aligned as in functional use. Capture runs at
+functional speed, which the functional mode covers. In shift mode each port
+has 30% of the 10 ns period, 3 ns, outside the block.
+
+The pass-through registers are on the core chains (chain 0 starts at
+``u_feature/stage1_data[2]``), so while ``scan_en`` is high ``feat_out``
+carries shift data, not the feature bus.
+
+The shift check simulates a pattern through each of the 16 chains of the
+final netlist of r06, and it passes. It runs without delays, so it proves
+the chain order and polarity, and shift timing is left to the shift mode's
+static timing. In the r05 sign-off that mode has +6.38 ns of setup slack at
+SS. Its hold miss at ``scan_in[3]`` is the one listed under Not signed off.
+
+Port timing
+-----------
+
+===============  ==========================================  ========  ========
+clock            ports                                       input     output
+===============  ==========================================  ========  ========
+``clk``          ``s_axis_pix_*``                            450 ps    450 ps
+``clk``          ``m_axis_depth_*``                          400 ps    400 ps
+``s_axil_aclk``  ``s_axil_*``                                900 ps    900 ps
+``clk``          ``feat_in_*``                               550 ps
+``clk``          ``feat_out_*``                                        550 ps
+``clk``          ``scan_in`` and ``scan_out`` bits 0 to 11,  300 ps    300 ps
+                 ``scan_en``, ``scan_mode``
+``s_axil_aclk``  ``scan_in`` and ``scan_out`` bits 12 to     600 ps    600 ps
+                 15, ``scan_en``, ``scan_mode``
+both             each port in shift mode                     3,000 ps  3,000 ps
+===============  ==========================================  ========  ========
+
+Each figure is the SoC's share of the cycle, given as the maximum input or
+output delay. The input column applies to the inputs of a group (the depth
+stream's ``tready``, for example) and the output column to its outputs. The
+minimum delays are zero, so an input may change right at the clock edge and
+an output changes no earlier than it. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF. The reset pins have no budget
+and are bounded as described under Resets.
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The SDC gives each delay against the register clock pin
+nearest the mean arrival at each corner, using ``at_mean_arrival`` from the
+sign-off tool. As an example at SS, a ``clk`` edge at the pin reaches the
+registers 435 ps later. A pixel input may then reach its pin up to 450 ps
+after that, at 885 ps, and a depth output must be at its pin by
+1,000 + 435 - 400 = 1,035 ps, less the 30 ps setup uncertainty. The SoC's
+registers at the other end of each port are clocked at the same insertion
+delay, so the two shares add up to one cycle.
+
+==========================  ===================================  ===================================
+at the ports                r05 sign-off                         r06 flow
+==========================  ===================================  ===================================
+input to register, setup    -24.6 ps at SS, from                 +28.6 ps at SS, from
+                            ``m_axis_depth_tready`` to two       ``m_axis_depth_tready`` to the
+                            clock gates of the output slots,     clock gate of output slot 7
+                            the only misses
+register to output, setup   +85.7 ps at SS, at                   not reported
+                            ``m_axis_depth_tvalid``
+input to register, hold     -22.7 ps at SS and -15.3 ps at FF,   -7.5 ps at FF on the same path
+                            from ``scan_in[3]``
+register to output, hold    +34.4 ps at FF, at                   not reported
+                            ``feat_out_data[58]``
+==========================  ===================================  ===================================
+
+Views
+-----
+
+The hand-off views are written into ``build/views``:
+
+==========================  ====================================================
+file                        content
+==========================  ====================================================
+``rhinestone_dpe.gds``      layout
+``rhinestone_dpe.lef``      abstract with the pins and whole-layer obstructions
+``rhinestone_dpe_ss.lib``   timing model at SS, functional mode
+``rhinestone_dpe_ff.lib``   timing model at FF, functional mode
+``rhinestone_dpe.v``        netlist, without fillers and tap cells
+``rhinestone_dpe.spef``     extracted parasitics
+``func.sdc``                functional constraints, which source the next file
+``rhinestone_dpe.sdc``      clocks and port budgets
+``manifest.txt``            what each file is and where it was copied from
+==========================  ====================================================
+
+To rebuild them, ``make final`` takes the level from synthesis to the final
+database and GDS in ``build/flow`` (about five hours with the ECO round),
+and ``make views`` then writes the views from that database and its SPEF
+with the functional constraints. ``CORES`` sets the thread count.
+``make views`` runs one OpenROAD session per corner (``flow/views.tcl``),
+because with both corners loaded the fast model took the slow corner's
+delays. The slow session also writes the LEF and the copies. The views are
+written again when the GDS, the flow settings, the views script or any SDC
+changes. The logs go to ``build/flow/logs``.
+
+Note the following when using them:
+
+- The timing models include the clock insertion delay in their arcs. They
+  were written with ideal input edges, without OCV derating or clock
+  uncertainty and without the SDC's driving cells, so the SoC applies its
+  own. There is no typical-corner model.
+- ``rhinestone_dpe.sdc`` sources ``sdc.tcl`` of the sign-off tool for
+  ``at_mean_arrival``, so it reads only where that tool is installed.
+- The kit has no layout for the ten SRAMs. The GDS holds them as empty
+  cells, and sign-off takes them as black boxes by their LEF pins.
+- The views carry the faults that are still open, listed below.
+
+Not signed off
+--------------
+
+No whole sign-off run has passed. The last one judged r05 and failed 8 of
+its 28 applicable checks, and none has judged r06 yet. Each failing item
+stands in ``signoff/pending`` with its figure. Slack on paths to and from the
+SRAMs rests on their typical views, derated by 10% each way, and is an
+estimate.
+
+================  ========================================  ===============================
+check             r05 sign-off                              r06 flow
+================  ========================================  ===============================
+detailed routing  443 shorts between nets and 38 failing    1,378 router violations after
+                  rule items, after the router had left     four passes, not judged
+                  7,042 violations in two passes
+LVS               318 shorts, VDD and VSS to signal nets    not run
+                  among them
+DRC               19 failing rules on M3 to M6 and V3 to    not run
+                  V6, in 160 of 800 windows
+static IR drop    VDD 9.08%, VSS 9.83%, against 3%          not run, same grid
+                  (estimate)
+setup             -24.6 ps at SS, 2 ends                    +28.6 ps
+hold              -22.7 ps at SS, -17.6 ps at TT,           -7.5 ps at FF, 1 end, TT not
+                  -15.3 ps at FF (27 ends)                  analysed
+clock slew at TT  92.2 ps against 60 ps at two clock pins   not analysed
+                  of feature stage one
+slew              299 pins over 320 ps, worst 374.7 ps      33 pins, worst 333.7 ps
+capacitance       28 to 37 pins over 23.04 fF, worst        none
+                  28.1 fF
+constant outputs  the four AXI4-Lite response bits          listed with their reason, not
+                                                            yet judged
+================  ========================================  ===============================
+
+The routing, LVS and DRC faults are the router's leftovers, and the GDS holds
+them. The IR drop needs denser M5 and M6 straps, which change the floorplan
+stage and so need a new run. The r06 column shows what the ECO round left on
+the extracted routes, and no sign-off run has checked it yet.

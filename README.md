@@ -144,7 +144,7 @@ so LANES stays at 8, where the difference rows take one 64-bit word a slot
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `scripts/` | own checks and report helpers |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture, report excerpts |
 
 ## Tools
