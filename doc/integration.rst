@@ -373,9 +373,9 @@ To rebuild them, ``make final`` takes the level from synthesis to the final
 database and GDS in ``build/flow`` (about five hours with the ECO round),
 and ``make views`` then writes the views from that database and its SPEF
 with the functional constraints. ``CORES`` sets the thread count.
-``make views`` runs one OpenROAD session per corner (``flow/views.tcl``),
+``make views`` runs OpenROAD once per corner (``flow/views.tcl``),
 because with both corners loaded the fast model took the slow corner's
-delays. The slow session also writes the LEF and the copies. The views are
+delays. The SS run also writes the LEF and the copies. The views are
 written again when the GDS, the flow settings, the views script or any SDC
 changes. The logs go to ``build/flow/logs``.
 
