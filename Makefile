@@ -12,7 +12,7 @@ FINAL_DB   := build/flow/6_final.odb
 CHECKED_DB ?= $(PLACED_DB)
 
 .PHONY: all test ci lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
-        early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack check-cases clean \
+        early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack clock-report check-cases clean \
         cts route eco final signoff signoff-checks scan-shift-check views
 
 all: place
@@ -99,6 +99,22 @@ cache-lane-slack: place
 
 scan-shift-check:
 	bash scripts/scan_shift_check.sh build/flow/6_final.v
+
+# Clock slew, insertion delay and skew of the final trees
+# One session per corner, so that no corner's delays leak into another's.
+CLOCK_REPORT := build/flow/reports/clock_report
+
+clock-report:
+	@mkdir -p build/flow/reports build/flow/logs
+	@for corner in SS TT FF; do \
+	    echo "clock report: $$corner"; \
+	    DPE_DB=$(FINAL_DB) DPE_SPEF=$(FINAL_DB:.odb=.spef) DPE_SDC=constraints/func.sdc DPE_CORNER=$$corner \
+	        DPE_REPORT=$(CLOCK_REPORT)_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	        openroad -no_init -exit -threads 2 scripts/clock_report.tcl > build/flow/logs/clock_report_$$corner.log 2>&1 \
+	        || { grep '^clock_report: FAIL' build/flow/logs/clock_report_$$corner.log || tail -20 build/flow/logs/clock_report_$$corner.log; exit 1; }; \
+	done
+	@for corner in SS TT FF; do cat $(CLOCK_REPORT)_$$corner.txt; echo; done > $(CLOCK_REPORT).txt
+	@cat $(CLOCK_REPORT).txt
 
 # Sign-off of the routed level
 # The whole command first, then the own checks on the final database. Each

@@ -168,6 +168,7 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make views` | abstract LEF and one Liberty timing model per corner for the SoC, from the final database |
 | `make slvt-share utilization cache-lane-slack cell-classes` | own checks on the placed database, or on another with `CHECKED_DB=` |
 | `make scan-shift-check` | shift through every chain of the final netlist |
+| `make clock-report` | clock slew, insertion delay and skew of both trees at SS, TT and FF on the final database, in `build/flow/reports/clock_report.txt` |
 | `make check-cases` | each own check on its bad input (after `make final`) |
 | `make cases` | regenerates the bench cases from the reference model |
 
