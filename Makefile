@@ -117,13 +117,14 @@ clock-report:
 	@cat $(CLOCK_REPORT).txt
 
 # Sign-off of the routed level
-# The whole command first, then the own checks on the final database. Each
-# own check runs even when an earlier one fails, and the target fails if any
-# of them did.
+# The whole command first, then the own checks on the final database, then
+# the hand-off views. Each step runs even when an earlier one fails, and the
+# target fails if any of them did.
 signoff: final
 	@status=0; \
 	signoff run $(CONFIG) -j $(CORES) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 signoff-checks: final
@@ -146,27 +147,63 @@ check-cases: place
 	for check in tests/cases/*_bad/run.sh tests/cases/floorplan_check/run.sh; do bash $$check || exit 1; done
 
 # Hand-off views
-# One OpenROAD session per corner, because with both corners loaded the
-# fast model takes the slow clock-to-output. The slow session also writes
-# the LEF, the copies and the manifest.
-VIEWS       := build/views
-VIEW_INPUTS := build/flow/6_final.gds flow/settings.tcl flow/views.tcl $(wildcard constraints/*.sdc)
-VIEW_OPENROAD = DPE_BUILD=build/flow DPE_VIEWS=$(VIEWS) DPE_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
-                openroad -no_init -exit -threads $(CORES) flow/views.tcl
+# One OpenROAD session per corner, because with two corners loaded the fast
+# model takes the slow clock-to-output, and one more for the shift mode's
+# SDC. The functional SS session also writes the LEF and the functional SDC.
+# FLOW_BUILD may point at a run kept elsewhere, which is only read, and
+# DPE_RUN then names that run in the manifest.
+FLOW_BUILD   ?= build/flow
+VIEWS        ?= build/views
+VIEW_LOGS    ?= build/logs
+DPE_RUN      ?= $(notdir $(realpath build))
+VIEW_FINAL   := $(addprefix $(FLOW_BUILD)/6_final.,odb v spef gds)
+VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl $(wildcard constraints/*.sdc)
+VIEW_FILES   := rhinestone_dpe.gds rhinestone_dpe.v rhinestone_dpe.lef rhinestone_dpe_ss.lib rhinestone_dpe_tt.lib \
+                rhinestone_dpe_ff.lib rhinestone_dpe.spef func.sdc shift.sdc
+VIEW_ENV      = DPE_BUILD=$(FLOW_BUILD) DPE_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME)
 
+# A session fails on any output that it leaves missing or empty.
 define views_session
-	@mkdir -p build/flow/logs
-	@echo "views: $(1)"
-	@DPE_CORNER=$(1) $(VIEW_OPENROAD) > build/flow/logs/views_$(1).log 2>&1 || { tail -40 build/flow/logs/views_$(1).log; exit 1; }
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	@echo "views: $(1) $(2)"
+	@rm -f $(addprefix $(VIEWS)/,$(3))
+	@DPE_CORNER=$(1) DPE_MODE=$(2) DPE_SDC=constraints/$(2).sdc $(VIEW_ENV) openroad -no_init -exit -threads $(CORES) \
+	    flow/views.tcl > $(VIEW_LOGS)/views_$(1)_$(2).log 2>&1 || { tail -40 $(VIEW_LOGS)/views_$(1)_$(2).log; exit 1; }
+	@for file in $(addprefix $(VIEWS)/,$(3)); do test -s $$file || { echo "views: $$file missing or empty"; exit 1; }; done
 endef
 
-views: $(VIEWS)/rhinestone_dpe_ss.lib $(VIEWS)/rhinestone_dpe_ff.lib
+define views_check
+	@echo "views: check $(1)"
+	@DPE_CHECK=$(1) $(VIEW_ENV) openroad -no_init -exit -threads $(CORES) flow/views_check.tcl \
+	    > $(VIEW_LOGS)/views_check_$(1).log 2>&1 || { tail -40 $(VIEW_LOGS)/views_check_$(1).log; exit 1; }
+endef
 
-$(VIEWS)/rhinestone_dpe_ss.lib: $(VIEW_INPUTS)
-	$(call views_session,SS)
+views: $(VIEWS)/manifest.txt
 
-$(VIEWS)/rhinestone_dpe_ff.lib: $(VIEW_INPUTS)
-	$(call views_session,FF)
+$(VIEWS)/rhinestone_dpe_ss.lib $(VIEWS)/rhinestone_dpe.lef $(VIEWS)/func.sdc &: $(VIEW_FINAL) $(VIEW_SCRIPTS)
+	$(call views_session,SS,func,rhinestone_dpe_ss.lib rhinestone_dpe.lef func.sdc)
+
+$(VIEWS)/rhinestone_dpe_tt.lib: $(VIEW_FINAL) $(VIEW_SCRIPTS)
+	$(call views_session,TT,func,rhinestone_dpe_tt.lib)
+
+$(VIEWS)/rhinestone_dpe_ff.lib: $(VIEW_FINAL) $(VIEW_SCRIPTS)
+	$(call views_session,FF,func,rhinestone_dpe_ff.lib)
+
+$(VIEWS)/shift.sdc: $(VIEW_FINAL) $(VIEW_SCRIPTS)
+	$(call views_session,SS,shift,shift.sdc)
+
+$(addprefix $(VIEWS)/rhinestone_dpe.,gds v spef): $(VIEWS)/rhinestone_dpe.%: $(FLOW_BUILD)/6_final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+	@test -s $@ || { echo "views: $< is empty"; rm -f $@; exit 1; }
+
+# The manifest is written only once the LEF and both SDCs have been read back.
+$(VIEWS)/manifest.txt: $(addprefix $(VIEWS)/,$(VIEW_FILES)) flow/views_check.tcl flow/views_manifest.sh
+	@rm -f $@
+	$(call views_check,abstract)
+	$(call views_check,func)
+	$(call views_check,shift)
+	bash flow/views_manifest.sh $(VIEWS) $(DPE_RUN) $(VIEW_FILES)
 
 clean:
 	rm -rf build/*

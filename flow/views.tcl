@@ -1,4 +1,4 @@
-# Abstract and timing views of the routed block for chip integration
+# Abstract, timing and constraint views of the routed block for chip integration
 
 source [file join [file dirname [info script]] settings.tcl]
 source $platform_dir/liberty_suppressions.tcl
@@ -6,13 +6,17 @@ source $platform_dir/liberty_suppressions.tcl
 set build_dir $::env(DPE_BUILD)
 set views_dir $::env(DPE_VIEWS)
 set corner $::env(DPE_CORNER)
-if {$corner ni {SS FF}} {
-    error "DPE_CORNER is '$corner', expected SS or FF"
+set mode $::env(DPE_MODE)
+if {$corner ni {SS TT FF}} {
+    error "DPE_CORNER is '$corner', expected SS, TT or FF"
+}
+if {$mode ni {func shift}} {
+    error "DPE_MODE is '$mode', expected func or shift"
 }
 file mkdir $views_dir
 
 # Libraries of one corner
-# Each corner needs a session of its own. With both loaded, write_timing_model
+# Each corner needs a session of its own. With two loaded, write_timing_model
 # put the slow corner's path delays into the fast model, which would hide hold
 # misses at the parent.
 foreach flavour $vt_flavours {
@@ -22,57 +26,86 @@ foreach flavour $vt_flavours {
         read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group
     }
 }
-# The SRAMs have a typical view only, which serves both corners.
+# The SRAMs have a typical view only, which serves every corner.
 foreach macro $sram_masters {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
 read_db $build_dir/6_final.odb
 
-# Functional constraints
+# The parasitics go in ahead of the SDC, because at_mean_arrival picks its
+# reference registers from the clock arrivals on the extracted wires. The
+# kit's extraction rules have one RC corner, so the one SPEF serves SS, TT
+# and FF alike.
+read_spef $build_dir/6_final.spef
+
+# Constraints of the mode
 # write_timing_model would add each input's driving cell to its arcs, the
-# clock port's to every arc, and OpenSTA cannot unset one. So
-# set_driving_cell is ignored while the SDC is read.
+# clock port's to every arc, and OpenSTA cannot unset one. So the driving
+# cells are held back while the SDC is read and set only after the model,
+# for the written SDC.
+set driving_cells {}
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+proc set_driving_cell {args} {
+    lappend ::driving_cells $args
+}
 set ::clock_tree_built 1
 read_sdc $::env(DPE_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-read_spef $build_dir/6_final.spef
-
 # Timing model
-set suffix [string tolower $corner]
-write_timing_model -library_name rhinestone_dpe_$suffix $views_dir/rhinestone_dpe_$suffix.lib
+if {$mode eq "func"} {
+    set suffix [string tolower $corner]
+    write_timing_model -library_name rhinestone_dpe_$suffix $views_dir/rhinestone_dpe_$suffix.lib
+}
 
-# Abstract, copies and manifest
-# These do not depend on the corner, so the slow session alone writes them.
+# Flat SDC
+# The port delays stay against the reference registers that at_mean_arrival
+# chose here at SS, so the file needs neither the sign-off tool's script nor
+# our own Tcl.
+foreach arguments $driving_cells {
+    set_driving_cell {*}$arguments
+}
 if {$corner eq "SS"} {
-    # Every layer that the block uses is obstructed whole. Signals fill M1 to
-    # M7 and the grid takes M8 and M9, so there is no channel across, and a
-    # parent wire threaded between the block's own would couple to nets whose
-    # SPEF never saw it.
-    write_abstract_lef -bloat_occupied_layers $views_dir/rhinestone_dpe.lef
+    write_sdc -no_timestamp -digits 3 $views_dir/$mode.sdc
+}
 
-    set sdc_dir [file dirname $::env(DPE_SDC)]
-    set copies [list \
-        $build_dir/6_final.gds rhinestone_dpe.gds "layout" \
-        $build_dir/6_final.v rhinestone_dpe.v "netlist, without fillers and tap cells" \
-        $build_dir/6_final.spef rhinestone_dpe.spef "extracted parasitics" \
-        $::env(DPE_SDC) [file tail $::env(DPE_SDC)] "functional constraints" \
-        $sdc_dir/rhinestone_dpe.sdc rhinestone_dpe.sdc "clocks and port budgets, sourced by [file tail $::env(DPE_SDC)]"]
-    set manifest [open $views_dir/manifest.txt w]
-    puts $manifest "rhinestone_dpe hand-off views\n"
-    foreach {source name view} $copies {
-        file copy -force $source $views_dir/$name
-        puts $manifest [format "%-22s %s (from %s)" $name $view $source]
+# Abstract
+# write_abstract_lef gives VDD and VSS as pins on M9, the top layer of their
+# special wires. With -bloat_occupied_layers it obstructs every layer that
+# holds a shape over the whole outline, M9 and the implant layers included.
+# We keep its pins and obstruct M1 to M8 instead. M8 holds the block's own
+# straps of both rails, which are not pins, so the parent must not route
+# there. M9 stays open apart from the supply pins, so the bump pads can land
+# on the straps.
+if {$corner eq "SS" && $mode eq "func"} {
+    set abstract $views_dir/rhinestone_dpe.lef
+    write_abstract_lef -bloat_occupied_layers $abstract.whole
+
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set units [$block getDbUnitsPerMicron]
+    set outline [format "%g %g %g %g" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+        [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+    set pin_layer [lindex $power_only_layers end]
+    set obstructions "  OBS\n"
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        if {[$layer getName] eq $pin_layer} break
+        append obstructions "    LAYER [$layer getName] ;\n     RECT  $outline ;\n"
     }
-    puts $manifest [format "%-22s %s" rhinestone_dpe.lef "abstract, pins and whole-layer obstructions"]
-    puts $manifest [format "%-22s %s" rhinestone_dpe_ss.lib "timing model, SS corner, functional mode"]
-    puts $manifest [format "%-22s %s" rhinestone_dpe_ff.lib "timing model, FF corner, functional mode"]
-    puts $manifest "\nThe timing models include the clock insertion delay in their arcs and were"
-    puts $manifest "written with ideal input edges, without OCV derating or clock uncertainty."
-    close $manifest
+    append obstructions "  END\n"
+
+    set channel [open $abstract.whole]
+    set text [read $channel]
+    close $channel
+    if {[regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text] != 1} {
+        error "no obstruction section in $abstract.whole"
+    }
+    set channel [open $abstract w]
+    puts -nonewline $channel $text
+    close $channel
+    file delete $abstract.whole
 }
