@@ -88,12 +88,14 @@ difference rows, ``clk`` at x = 120.2 um and ``s_axil_aclk`` at x = 185.7 um.
 Keep-outs
 ---------
 
-The abstract LEF obstructs all layers from M1 to M9 over the whole outline.
-Signals use M1 to M7 and the power grid M8 and M9, so there is no channel
-across, and the SoC routes nothing over the block. A parent wire threaded
-between the block's wires would also couple to nets that the block's SPEF
-does not know. The SoC's bump pads land on the block's M9 straps at the
-sites given under Power.
+The abstract LEF obstructs M1 to M8 over the whole outline. Signals use M1
+to M7 and the power grid M8 and M9, so there is no channel across, and the
+SoC routes no signal over the block. A parent wire threaded between the
+block's wires would also couple to nets that the block's SPEF does not know.
+M8 is obstructed as well, because it carries the block's own straps of both
+rails and they are not pins. M9 has no obstruction. Every M9 strap is a pin
+shape of its rail in the abstract, and the SoC's bump pads land on these
+straps at the sites given under Power.
 
 Inside the outline the flow keeps a 10 um halo around each macro and a 20 um
 pin channel in front of each macro's pin edge, and it leaves out row pieces
@@ -359,34 +361,66 @@ The hand-off views are written into ``build/views``:
 file                        content
 ==========================  ====================================================
 ``rhinestone_dpe.gds``      layout
-``rhinestone_dpe.lef``      abstract with the pins and whole-layer obstructions
+``rhinestone_dpe.lef``      abstract with the signal pins on their edges, VDD
+                            and VSS on the M9 straps, and M1 to M8 obstructed
 ``rhinestone_dpe_ss.lib``   timing model at SS, functional mode
+``rhinestone_dpe_tt.lib``   timing model at TT, functional mode
 ``rhinestone_dpe_ff.lib``   timing model at FF, functional mode
 ``rhinestone_dpe.v``        netlist, without fillers and tap cells
-``rhinestone_dpe.spef``     extracted parasitics
-``func.sdc``                functional constraints, which source the next file
-``rhinestone_dpe.sdc``      clocks and port budgets
-``manifest.txt``            what each file is and where it was copied from
+``rhinestone_dpe.spef``     extracted parasitics, one RC corner for all three
+``func.sdc``                functional mode, flat
+``shift.sdc``               scan shift mode, flat
+``manifest.txt``            size and SHA-256 of each file, the run and the
+                            commit that wrote them
 ==========================  ====================================================
 
-To rebuild them, ``make final`` takes the level from synthesis to the final
-database and GDS in ``build/flow`` (about five hours with the ECO round),
-and ``make views`` then writes the views from that database and its SPEF
-with the functional constraints. ``CORES`` sets the thread count.
-``make views`` runs OpenROAD once per corner (``flow/views.tcl``),
-because with both corners loaded the fast model took the slow corner's
-delays. The SS run also writes the LEF and the copies. The views are
-written again when the GDS, the flow settings, the views script or any SDC
-changes. The logs go to ``build/flow/logs``.
+The kit's extraction rules have one RC corner. The flow therefore extracts
+one SPEF and reads it at SS, TT and FF alike, and it is handed over once
+rather than copied under a name for each corner.
+
+Each SDC is written by OpenROAD from the mode's constraints, on the final
+database with the clock trees built and the SPEF read. It holds plain
+numbers and no Tcl, so it reads without the sign-off tool's ``sdc.tcl`` or
+our own scripts. A port delay is the budget from the table under Port timing,
+given against the clock pin of the register nearest the mean clock arrival
+at SS. In r06 the pixel stream's data bit 0 got:
+
+.. code-block:: tcl
+
+   set_input_delay 450.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep/arrive_cost[93]$_DFF_P_/CLK}] [get_ports {s_axis_pix_tdata[0]}]
+
+The SoC must read these SDCs with the netlist and SPEF, since the reference
+pins are inside the block. The budgets then follow the trees' insertion delay
+at every corner.
+
+To rebuild the views, ``make final`` takes the level from synthesis to the
+final database and GDS in ``build/flow`` (about five hours with the ECO
+round), and ``make views`` then writes them from that database and its SPEF.
+It runs OpenROAD once per corner for the timing models (``flow/views.tcl``),
+because with two corners loaded the fast model took the slow corner's
+delays, and once more at SS for the shift SDC. The SS session also writes
+the LEF and the functional SDC. The LEF and both SDCs are then read back in
+fresh sessions (``flow/views_check.tcl``). Every pin of the abstract must
+match the database in layer and rectangle, and each SDC must read against
+the netlist without a warning. Only then is the manifest written. On r06
+the whole target took 15 minutes on two threads.
+
+``FLOW_BUILD`` points ``make views`` at another run's folder, which is only
+read, and ``DPE_RUN`` then names the run in the manifest (by default it is
+the name of the build folder). ``make signoff`` writes the views as well,
+after the sign-off command and the own checks. The views are written again
+when the final database, the flow settings, the views scripts or any SDC
+changes. The logs go to ``build/logs``.
 
 Note the following when using them:
 
 - The timing models include the clock insertion delay in their arcs. They
-  were written with ideal input edges, without OCV derating or clock
-  uncertainty and without the SDC's driving cells, so the SoC applies its
-  own. There is no typical-corner model.
-- ``rhinestone_dpe.sdc`` sources ``sdc.tcl`` of the sign-off tool for
-  ``at_mean_arrival``, so it reads only where that tool is installed.
+  were written with ideal input edges and without clock uncertainty or the
+  SDC's driving cells, so the SoC applies its own. On r06 at SS the setup
+  and hold arcs of the inputs equal the block's own timing without OCV
+  derating, to 0.1 ps. The clock-to-output arcs at 10 fF lie 3 to 5 ps
+  under the derated figures and 24 to 28 ps over the non-derated ones, and
+  the reason has not been found.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
 - The views carry the faults that are still open, listed below.

@@ -164,8 +164,8 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make unit` | unit benches of each unit (about three minutes) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, placement, chains |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees and their repair, global and detailed routing, the ECO round on the extracted routes, fill with the final views and the GDS |
-| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run` and the own checks on the final database (outside CI, about eight hours: three to the routed database, two for the ECO round, three and a half for the whole run at 6 cores) |
-| `make views` | abstract LEF and one Liberty timing model per corner for the SoC, from the final database |
+| `make signoff` | the whole level from a clean checkout to GDS, then `signoff run`, the own checks on the final database and the hand-off views (outside CI, about eight hours: three to the routed database, two for the ECO round, three and a half for the whole run at 6 cores) |
+| `make views` | hand-off views for the SoC from the final database: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, a flat SDC for each mode and a manifest |
 | `make slvt-share utilization cache-lane-slack cell-classes` | own checks on the placed database, or on another with `CHECKED_DB=` |
 | `make scan-shift-check` | shift through every chain of the final netlist |
 | `make clock-report` | clock slew, insertion delay and skew of both trees at SS, TT and FF on the final database, in `build/flow/reports/clock_report.txt` |
