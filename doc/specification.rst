@@ -430,69 +430,83 @@ Power
 ~~~~~
 
 The SoC feeds each rail from bumps on a 50 um pitch over the block, with
-16 um pads on the M9 straps of that rail. The static drop budget is 3% of
-0.7 V (21 mV) per rail. The workload draws 146 mW at TT (run r05), of which
-the SRAMs take 87 mW at the powers that sign-off assigns them: 8 mW for each
-256x256 macro, 4 mW for each 64x256 and for the 256x64, and 3 mW for the
-128x64. These are estimates, because the SRAM models are typical-only. The
-logic then draws 58 mW, or 83 mA over the 56,450 um2 of core outside the
-macros (1.5 uA/um2), and a bump carries about 7 mA on average.
+16 um pads on the M9 straps of that rail. VDD bumps sit in rows at y = 25,
+75 ... 225 um and VSS bumps at y = 50 ... 200 um, so VSS has no bump within
+35 um of the north edge. The static drop budget is 3% of 0.7 V (21 mV) per
+rail. The workload draws 146 mW at TT (run r05). Of that the SRAMs take
+87 mW, which is their Liberty power at the workload's activity plus the
+configured addition (8 mW for each 256x256 macro, 4 mW for each 64x256 and
+for the 256x64, 3 mW for the 128x64). It comes to about 11.2 mW for a
+window bank, 6.9 mW for a state macro or the reference buffer and 8.5 mW for
+the small 128x64 difference rows. These are estimates, because the SRAM
+models are typical-only. The logic draws the other 58 mW, or 83 mA over the
+56,450 um2 of core outside the macros (1.5 uA/um2).
 
-The grid is built from the top down:
+=========  ==========================================  =========================================
+Layer      Straps of each rail                         Joined to
+=========  ==========================================  =========================================
+M9         pairs of 1.8 um straps 6 um apart, a pair   bumps (on the first strap of a pair);
+           every 25 um, vertical                       M8 by via arrays at every crossing
+M8         1.8 um, 6.25 um pitch, horizontal           M5 by via stacks at every crossing
+M5         0.12 um, 10.8 um pitch                      M2 rails by via stacks at every crossing
+M5 (SRAM)  0.312 um, 1.08 um pitch                     SRAM M4 supply stripes; M8
+M1, M2     followpin rails, 0.018 um                   each other
+=========  ==========================================  =========================================
 
-=========  ==================================  =======================================
-Layer      Straps of each rail                 Joined to
-=========  ==================================  =======================================
-M9         6.0 um wide, 25 um pitch, vertical  bumps; M8 by via arrays at every crossing
-M8         1.6 um wide, 12.5 um pitch          M5 by via stacks at every crossing
-M5         0.12 um wide, 5.4 um pitch          M2 rails by via stacks at every crossing
-M5 (SRAM)  0.12 um wide, 2.7 um pitch          SRAM M4 supply stripes, M8
-M1, M2     followpin rails, 0.018 um wide      each other
-=========  ==================================  =======================================
+M6 and M7 carry no straps, only the stacks between M5 and M8, each at most
+four cuts high so that its M6 pad stays under the deck's 0.64 um and closes
+about six M6 tracks. The deck allows no M9 wire wider than 2 um, hence the
+pairs, and the kit's LEF allows no M8 wire wider than 2 um. M8 and M9 carry
+no signals. The M5 straps take about 5% of the M5 tracks, as before, and M6
+gets back the 7% that its straps took in r05. The stack pads close about 12%
+of the M6 tracks where a horizontal route has to cross them end to end,
+which matters over the inner state macros.
 
-M6 and M7 carry no straps, only the via stacks between M5 and M8. M9 keeps
-its strap centres (the bump columns), so its width is free, and M8 carries
-no signals either. M8 stays at 1.6 um because wider straps need two cuts at
-every via (the kit's minimum-cut rule starts at 1.805 um).
-
-We split the 2.5% design target (17.5 mV) as follows, with the drop that a
-hand calculation gives for the logic at 1.5 uA/um2. The sheet resistances are
-the kit's (M1 1.27, M2 0.83, M5 0.46, M8 and M9 0.40 ohm per square), and a
-via cut has 17 ohm up to V3, 12 ohm on V4 and V5 and 8 ohm on V6 and V7.
+We split the 2.5% design target (17.5 mV) as below, with the drop that a
+hand calculation gives for the logic at 1.5 uA/um2. The kit's sheet
+resistances are 1.27 (M1), 0.83 (M2), 0.46 (M5) and 0.40 (M8, M9) ohm per
+square, and a via cut has 17 ohm up to V3, 12 ohm on V4 and V5 and 8 ohm on
+V6 and V7.
 
 ===============================================  ===========  ==============
 Segment                                          Budget (mV)  Estimate (mV)
 ===============================================  ===========  ==============
-bumps into M9, and M9 between bump rows          7.0          3.3
-M8 straps, feeding the M9 straps without bumps   4.0          3.1
-via stacks from M8 down to M5                    1.5          0.3
-M5 straps between M8 straps                      3.0          0.6
-M1 and M2 rails and their stacks to M5           2.0          0.3
-total                                            17.5         7.6
+bumps into M9, and M9 between bump rows          7.0          3.5
+M8 straps, feeding the M9 straps without bumps   4.0          1.5
+via stacks from M8 down to M5                    1.5          0.7
+M5 straps between M8 straps                      3.0          0.3
+M1 and M2 rails and their stacks to M5           2.0          1.0
+total                                            17.5         7.0
 ===============================================  ===========  ==============
 
-Over a 256x256 SRAM the M5 straps carry 11 mA to about 40 stacks, which adds
-about 1.7 mV in M5 there. The M5 straps take about 7% of the M5 tracks (3.5%
-before), and M6 gets back the 7% that its straps took. In run r05 the south
-band used 57% of M5 and 50% of M6 on average.
+The bands without a bump of their rail nearby take more: VSS north of
+y = 206 um, where the difference rows draw 12 mA from a macro 8.4 um wide,
+and VDD south of y = 19 um, where the sweep logic is densest.
 
-The previous grid had M5 and M6 straps at 10.8 um. Its M6 straps lay under
-the M8 straps and blocked the stacks of the other rail, so only 105 of about
-260 core crossings of VDD reached M8, and sign-off read 9.08% (VDD) and
-9.83% (VSS) on run r05. The drop diagnostic (``scripts/ir_diagnostic.tcl``,
-OpenROAD's solver on run r06's database after the clock tree, at a toggle
-rate of 0.1) compares the two grids with the same currents:
+The grid of r05 had M5 and M6 straps at 10.8 um and M8 and M9 at 25 um. Its
+M6 straps lay under the M8 straps and blocked the stacks of the other rail,
+so only about 105 of some 260 core crossings of VDD reached M8, and sign-off
+read 9.08% (VDD) and 9.83% (VSS). The drop diagnostic
+(``scripts/ir_diagnostic.tcl``) runs OpenROAD's solver on run r06's database
+after the clock tree, with a toggle rate of 0.1 for the logic and sign-off's
+SRAM powers. It gave these figures on the way to this grid:
 
-===========  ==========  ==========  =====================================
-Grid         VDD worst   VSS worst   worst place
-===========  ==========  ==========  =====================================
-previous     17.3%       7.3%        logic between the M8 straps
-this one     1.76%       2.35%       pins of a 256x256 bank and of the
-                                     128x64 difference rows
-===========  ==========  ==========  =====================================
+========================================================  ========  ========  ======================================
+Grid                                                      VDD       VSS       worst place
+========================================================  ========  ========  ======================================
+r05 grid                                                  18.2%     11.6%     logic between M8 straps
+no M6, M8 12.5 um, M9 pairs, SRAM M5 0.12 um at 5.4 um    6.5%      7.0%      difference rows (one VDD strap over
+                                                                              the macro)
+as above, SRAM M5 0.312 um at 1.08 um, M8 2 um            3.7%      3.4%      south edge of the sweep logic (VDD),
+                                                                              difference rows (VSS)
+this grid                                                 2.00%     2.78%     south edge of the sweep logic (VDD),
+                                                                              difference rows (VSS)
+========================================================  ========  ========  ======================================
 
 The diagnostic spreads the logic power differently from sign-off, which
-uses the workload's activity, so only the comparison counts. Sign-off's
+uses the workload's activity, so it serves for comparing grids. On the r05
+grid it read VDD about twice as high as sign-off and VSS about a sixth
+higher. Sign-off's
 drop on the next routed run is the figure of record.
 
 Clock trees

@@ -304,7 +304,7 @@ puts [format "axil_clk: %d branches took %d delay buffers to reach %.0f ps at ss
 # took about five hold buffers a pin. Arriving early takes that from the
 # setup of the register-to-SRAM paths, which are short by design.
 set sram_early 90.0
-set sram_buffer BUFx4_ASAP7_75t_L
+set sram_buffer BUFx12_ASAP7_75t_L
 lassign [clock_tree $core_port] nets branches
 set points [hang_points $nets]
 set target [register_mean $core_port ss]

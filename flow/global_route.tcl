@@ -32,7 +32,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 
 # Congestion by region
 # Routing demand against capacity in each gcell, summed over the gcells of
-# a region and layer, and the fullest gcell of each.
+# a region and layer, the fullest gcell of each and the count over 90%.
 proc box_of {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$inst getBBox]
@@ -52,12 +52,20 @@ foreach bank {0 1 2 3} {
     }
 }
 
+lassign [box_of [find_macro fakeram7_64x256 u_sweep/u_state1/u_macro]] - - state1_right state_top
+lassign [box_of [find_macro fakeram7_64x256 u_sweep/u_state2/u_macro]] state2_left
+lappend regions "sweep channel" [list $state1_right 0.0 $state2_left [expr {$state_top + $macro_halo}]]
+lassign [box_of [find_macro fakeram7_256x256 u_cache/u_bank0/u_macro]] - bank0_bottom bank0_right
+lassign [box_of [find_macro fakeram7_256x256 u_cache/u_bank2/u_macro]] bank2_left
+lappend regions "north centre" [list [expr {$bank0_right + $pin_channel}] $bank0_bottom [expr {$bank2_left - $pin_channel}] \
+    [expr {double([$die yMax]) / $dbu}]]
+
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set tech [[ord::get_db] getTech]
 set report [open $build_dir/reports/congestion_regions.txt w]
-puts $report [format "%-22s %-5s %10s %10s %8s %8s" region layer demand capacity usage fullest]
+puts $report [format "%-22s %-5s %10s %10s %8s %8s %8s" region layer demand capacity usage fullest "over 90%"]
 foreach {name box} $regions {
     lassign $box left bottom right top
     foreach layer_name {M2 M3 M4 M5 M6 M7} {
@@ -65,6 +73,7 @@ foreach {name box} $regions {
         set demand 0
         set capacity 0
         set fullest 0.0
+        set hot 0
         for {set i 0} {$i < [llength $grid_x]} {incr i} {
             set x [expr {double([lindex $grid_x $i]) / $dbu}]
             if {$x < $left - 0.01 || $x >= $right} continue
@@ -77,11 +86,14 @@ foreach {name box} $regions {
                 set capacity [expr {$capacity + $cell_capacity}]
                 if {$cell_capacity > 0} {
                     set fullest [expr {max($fullest, double($cell_usage) / $cell_capacity)}]
+                    if {$cell_usage > 0.9 * $cell_capacity} {
+                        incr hot
+                    }
                 }
             }
         }
         set usage [expr {$capacity ? 100.0 * $demand / $capacity : 0.0}]
-        puts $report [format "%-22s %-5s %10.0f %10.0f %7.1f%% %7.1f%%" $name $layer_name $demand $capacity $usage [expr {100.0 * $fullest}]]
+        puts $report [format "%-22s %-5s %10.0f %10.0f %7.1f%% %7.1f%% %8d" $name $layer_name $demand $capacity $usage [expr {100.0 * $fullest}] $hot]
     }
 }
 close $report

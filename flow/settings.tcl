@@ -37,12 +37,16 @@ set pin_depth 0.3
 # Widths and pitches of each rail's straps, interleaved with the other
 # rail's; an offset places a strap's centre from the core's corner. The
 # core has no M6 straps: M5 reaches M8 through stacks at every crossing.
+# M9 straps come in pairs, because the DRC deck allows no M9 wire wider
+# than 2 um, and the first of a pair carries the bump.
 set rail_width 0.018
-set grid_m5 {width 0.12 pitch 5.4 offset 1.35}
+set grid_m5 {width 0.12 pitch 10.8 offset 2.7}
 set grid_m6 {}
-set grid_m8 {width 1.6 pitch 12.5 offset 6.25}
-set grid_m9 {width 6.0 pitch 25.0 offset 6.25}
-set macro_strap_m5 {width 0.12 pitch 2.7 offset 0.675}
+set grid_m8 {width 2.0 pitch 6.25 offset 3.125}
+set grid_m9 {width 2.0 pitch 25.0 offset 6.25 bundle {0 6.0}}
+set macro_strap_m5 {width 0.312 pitch 1.08 offset 0.27}
+set south_srams {fakeram7_256x256 fakeram7_64x256}
+set north_srams {fakeram_256x64 fakeregfile_128x64}
 
 # Scan
 # Chains by clock domain, as scan_in and scan_out bit numbers.

@@ -1,14 +1,16 @@
-# Static drop diagnostic with OpenROAD's solver, by layer
+# Static drop diagnostic with OpenROAD's solver
 #
-# Reads a placed database (IR_DB), optionally rebuilds its power grid with
-# other strap settings (IR_GRID, a Tcl list of settings.tcl names and
-# values), feeds one net (IR_NET) at the bump points of a power_sources.toml
-# (IR_SOURCES), and writes the drop at every cell pin and, for each metal
-# layer, a map of the worst drop per 10 um bin into IR_OUT. The layer
-# resistances are the kit's sheet and via values. Cell power is the slow
-# corner's at a toggle rate of 0.1 per clock, and each SRAM takes the power
-# listed for it in the sign-off configuration. This is a diagnostic for
-# choosing the grid; sign-off's own analysis is the judge.
+# Reads a placed database (IR_DB). With IR_GRID set, a Tcl list of
+# settings.tcl names and values, it rebuilds the power grid from the
+# settings with those values changed; any one unchanged value rebuilds the
+# grid as the flow would. It feeds one net (IR_NET) at the bump points of a
+# power_sources.toml (IR_SOURCES) and writes the voltage at every cell pin
+# into IR_OUT, for scripts/drop_map.py to draw. The layer resistances are
+# the kit's sheet and via values. Cell power is the slow corner's at a
+# toggle rate of 0.1, and each SRAM takes what sign-off's analysis of run
+# r05 gave it (Liberty at the workload's activity plus the configuration's
+# addition). Only comparisons between grids count; sign-off's own analysis
+# is the judge.
 
 source [file join [file dirname [info script]] .. flow checks.tcl]
 source [file join [file dirname [info script]] .. flow pdn_grid.tcl]
@@ -43,7 +45,7 @@ foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.48
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 set_power_activity -global -activity 0.1 -duty 0.5
-set macro_mw {fakeram7_256x256 8.0 fakeram7_64x256 4.0 fakeram_256x64 4.0 fakeregfile_128x64 3.0}
+set macro_mw {fakeram7_256x256 11.2 fakeram7_64x256 6.9 fakeram_256x64 6.9 fakeregfile_128x64 8.5}
 set macros 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -84,14 +86,4 @@ if {!$points} {
 $pin setPlacementStatus FIRM
 puts "ir_diagnostic: $points feed points on $::env(IR_NET)"
 
-gui::set_heatmap IRDrop Net $::env(IR_NET)
 analyze_power_grid -net $::env(IR_NET) -voltage_file $out/$::env(IR_NET).voltage.csv
-
-# Worst drop by layer, from the solver's map
-foreach layer {M1 M2 M5 M6 M8 M9} {
-    gui::set_heatmap IRDrop Layer $layer
-    gui::set_heatmap IRDrop GridX 10
-    gui::set_heatmap IRDrop GridY 10
-    gui::set_heatmap IRDrop rebuild
-    gui::dump_heatmap IRDrop $out/$::env(IR_NET).$layer.csv
-}
