@@ -2,24 +2,34 @@
 
 SHELL := /bin/bash
 
-CONFIG     := signoff/rhinestone_dpe.toml
-FLOW_HOME  ?= /opt/orfs/flow
-CORES      ?= 4
-SIGNOFF    := signoff run $(CONFIG) -j $(CORES)
-FLOW       := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
-PLACED_DB  := build/flow/3_3_scan.odb
-FINAL_DB   := build/flow/6_final.odb
-CHECKED_DB ?= $(PLACED_DB)
+CONFIG       := signoff/rhinestone_dpe.toml
+FLOW_HOME    ?= /opt/orfs/flow
+CORES        ?= 4
+SIGNOFF_JOBS ?= $(CORES)
+SIGNOFF      := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+FLOW         := $(MAKE) --no-print-directory -f flow/Makefile FLOW_CORES=$(CORES)
+PLACED_DB    := build/flow/3_3_scan.odb
+FINAL_DB     := build/flow/6_final.odb
+CHECKED_DB   ?= $(PLACED_DB)
 
-.PHONY: all test ci lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
+.PHONY: all test ci ci-checks lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
         early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack clock-report check-cases clean \
         cts route eco final signoff signoff-checks scan-shift-check views
 
 all: place
 
 # What CI runs on every landing
+# The function group needs only the sources, so it runs beside synthesis and
+# placement, after the short checks. The floorplan check and the early run
+# then go side by side on the placed database. At any time the flow takes at
+# most CORES threads and signoff SIGNOFF_JOBS, so the sum must fit the
+# machine. With -k every check runs to its end, and make still fails if any
+# of them failed.
 test: ci
-ci: lint model reset-check function place check-floorplan early
+ci:
+	@$(MAKE) --no-print-directory -j 3 -k ci-checks
+
+ci-checks: place lint model reset-check function check-floorplan early
 
 # RTL and reference model
 lint:
@@ -57,7 +67,7 @@ floorplan:
 place:
 	$(FLOW) place
 
-check-floorplan:
+check-floorplan: place
 	$(FLOW) check-floorplan
 
 cts:
