@@ -79,11 +79,15 @@ the control logic, the lost reset of `u_cost.sad_valid`. That register is a
 one-cycle pulse whose inputs are themselves reset, so within the four cycles
 that a reset must last it clears by itself, and no bench run can see it; the
 draw still passes (at least 14 of 20 are needed). The level is about 2.8
-times the plan's cell count. CI takes about 40 minutes, twice its aim,
-because synthesis and placement of 140,000 cells and the mutant draw
-dominate. The scan shift check simulates without delays and with two-state
-values, so it proves the chain order and polarity, not shift timing, which
-is left to the shift mode's timing.
+times the plan's cell count. CI takes about 21 minutes on 15 cores against
+its aim of 20. The function group runs beside the flow, so the time is set
+by synthesis, power grid and placement of 136,000 cells (18 minutes on eight
+threads) and by the early run on the placed database (3.5 minutes). This
+figure is summed from the parts. A whole CI run on eight threads in all
+(`CORES=4 SIGNOFF_JOBS=4`) took 27 minutes, and the former order, one check
+after another at `CORES=8`, took 29.5. The scan shift check simulates
+without delays and with two-state values, so it proves the chain order and
+polarity, not shift timing, which is left to the shift mode's timing.
 
 RTL freeze: the RTL is frozen at the sources of commit a58516c, which
 synthesize to 131,831 cells and 16,560 um2 of cell area. With 18,380 um2 of
@@ -173,4 +177,8 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make cases` | regenerates the bench cases from the reference model |
 
 The build folder is `build/`. A stage is redone only when the content of its
-inputs changes. `CORES` sets the thread count (default 4).
+inputs changes. `CORES` sets the thread count of the flow (default 4) and
+`SIGNOFF_JOBS` that of `signoff` (default `CORES`). `make test` runs the
+function group beside the flow, so the two counts together should fit the
+machine. CI runs `make test CORES=8 SIGNOFF_JOBS=6` on 15 cores, where six
+jobs let the early run time its two modes at three corners at once.
