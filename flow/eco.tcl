@@ -57,6 +57,29 @@ repair_design {*}$electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Hold ends that repair_timing leaves
+# In run r06 it left the scan input to a fetch line's first scan flop at
+# -7.5 ps, and sign-off read -5.7 ps at FF. A buffer in front of the load pin
+# mends such ends; each round measures again.
+set hold_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0]
+    if {![llength $ends]} break
+    set pins {}
+    foreach end $ends {
+        if {![[$end pin] is_top_level_port]} {
+            lappend pins [get_full_name [$end pin]]
+        }
+    }
+    if {![llength $pins]} break
+    foreach pin [lsort -unique $pins] {
+        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_hold_buffer$hold_buffers \
+            -net_name eco_hold$hold_buffers
+        incr hold_buffers
+    }
+}
+puts "eco: $hold_buffers hold buffers in front of load pins"
+
 # Only new and changed cells are legalized; the rest are held in place.
 set held {}
 foreach inst [$block getInsts] {

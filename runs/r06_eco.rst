@@ -136,3 +136,25 @@ the start (``scripts/utilization.tcl``). Cells by class
 The scan shift check (``scripts/scan_shift_check.sh``) passes on the final
 netlist: 19,494 scan flops, all on the 16 chains, each shifting a pattern
 through (compile 261 s).
+
+Sign-off timing
+---------------
+
+``signoff run --only timing`` judged r06's final database later, on a kept
+copy of the run (about 1 h 40 min on 4 threads). Setup passes in both modes
+at every corner, with 20.6 ps of slack, so the output-slot clock-gate miss
+of r05 is repaired. Hold fails at one end, the same scan input, and TT and
+SS hold pass::
+
+    FAIL  slack        40 of 45 items passed
+          fail hold/func/FF: -0.005661 ns (at least 0), scan_in[3] to u_fetch/line_bottom[146]$_DFF_P_/SI; 1 of 41640 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 90.485 ps (at most 60), u_feature/stage2_valid$_DFF_P_/CLK; 2 of 19498 pins over
+    OPEN  electrical   5 of 13 items passed
+          fail slew/func/SS: 33 pins over; worst u_fetch/_45452_/A 0.3337 ns (at most 0.32)
+          fail capacitance/func/SS: 1 pins over; worst u_fetch/_30100_/Y 23.56 fF (at most 23.04)
+    PASS  parasitics, corners, exceptions, constrained, sdc
+
+The two clock pins over 60 ps are the feature pipe's valid flops, whose
+trunk nets run across the die. The slack rows of setup and of SS and TT
+hold in ``signoff/pending`` have nothing left under them on this database.
