@@ -118,15 +118,16 @@ VDD   30     19.83 + 50 i, i = 0 to 5    25 + 50 j, j = 0 to 4
 VSS   28     7.33 + 50 i, i = 0 to 6     50 + 50 j, j = 0 to 3
 ====  =====  ==========================  ===========================
 
-The top of the grid is a mesh of 1.6 um straps on M8 (east-west) and M9
-(north-south). On each layer a rail has one strap every 25 um, and the VDD
-and VSS straps alternate 12.5 um apart. On M9 the VSS straps stand at
-x = 7.33 + 25 n um and the VDD straps at x = 19.83 + 25 n um.
-
-Below M8, as built in run r05 and kept in r06, M1 and M2 carry the followpin
-rails. They reach the mesh through M5 straps 0.12 um wide and M6 straps
-0.288 um wide, both at 10.8 um per rail. Over each SRAM, M5 straps at 5.4 um
-pick up the macro's M4 supply stripes. M7 has no straps.
+From run r07 the top of the grid is a mesh of M8 (east-west) and M9
+(north-south) straps. A rail has a 2 um M8 strap every 6.25 um, and on M9 a
+pair of 2 um straps 6 um apart every 25 um. The first strap of each pair
+carries the bumps, so the VSS pairs start at x = 7.33 + 25 n um and the VDD
+pairs at x = 19.83 + 25 n um. Below M8, M1 and M2 carry the followpin rails,
+which reach M8 through M5 straps 0.12 um wide at 10.8 um per rail and via
+stacks at every crossing. Over each SRAM, M5 straps 0.312 um wide at 1.08 um
+pick up the macro's M4 supply stripes. M6 and M7 carry no straps. The
+specification derives the grid. Runs r05 and r06 had M5 and M6 straps at
+10.8 um and 1.6 um M8 and M9 straps at 25 um.
 
 Sign-off measures power on the testbench's workload run (four tiles of 64
 planes, 133 us) at the typical corner, with the run's activity on the final
@@ -167,9 +168,12 @@ VDD   9.08%, 63.6 mV (estimate)         (45.0, 93.2)      r05
 VSS   9.83%, 68.8 mV (estimate)         (181.6, 106.9)    r05
 ====  ================================  ================  ======
 
-The drop is spread over the whole core rather than at one spot, which points
-to the sparse straps below M8. Because the figures start from ideal supplies
-at the bumps, the drop in the SoC down to the bumps adds to them.
+The drop of r05 is spread over the whole core, because its M6 straps
+blocked most of the stacks between M5 and M8. The grid of r07 removes them,
+and OpenROAD's solver on the same currents gives 2.00% (VDD) and 2.78% (VSS)
+for it against 18.2% and 11.6% for the r05 grid. Sign-off's own figure for
+r07 is not yet measured. Because the figures start from ideal supplies at
+the bumps, the drop in the SoC down to the bumps adds to them.
 
 Clocks
 ------

@@ -385,6 +385,12 @@ outline above is frozen with the RTL, and ``frozen_die`` in
 ``flow/settings.tcl`` holds it, so the floorplan no longer follows the
 synthesized area. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed in ``runs/runs.rst`` with its run.
+One such change has been made. In r05's sign-off the ready input of the
+depth stream missed setup by 24.6 ps at SS at the output FIFO's slot clock
+gates, whose enables it fed and whose clock arrives ahead of the slot
+registers'. The gates are now enabled from registered state and
+``dr_valid`` alone, and the ready input selects the registers' data (commit
+80c95d3, 132,294 cells).
 
 The macros are placed from the data flow. Every macro's pins lie along its
 left edge on M4, so a macro is placed R0 (pins west) or MY (pins east) and
