@@ -8,9 +8,10 @@ if {![grt::have_routes]} {
 }
 
 # The router reads the guides of global routing, keeps to its layers and
-# runs its passes to its own end.
+# runs its passes to its own end. A report after every pass shows where
+# each one leaves its violations.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # Violations left by the router
 set violations 0

@@ -126,7 +126,7 @@ all on M2 and M3 and at the vias between them and M4::
 An earlier start of the same stage on 12 threads gave the same count after
 its first pass, and its second pass was at 10% after 7 minutes when it was
 stopped. With the flow's 64 passes the stage was set to end after its first
-pass, so that a GDS and a sign-off run could follow in the same session.
+pass, so that a GDS and a sign-off run could follow within the same day.
 The router counts passes from 0, so an end of 1 ran a second pass. It took
 51 minutes, peaked at 47.6 GB (with 3.4 GB in swap) and left 7,042
 violations, so the stage took 1 hour 29 minutes in all::

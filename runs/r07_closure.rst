@@ -100,3 +100,33 @@ rose by 19%, where the SRAM straps now cover the state macros. The M7
 demand in the sweep channel is under half its capacity. There is no
 overflow, and timing is met on the routes' estimate, so detailed routing
 started on 14 threads.
+
+Detailed routing, stopped in its third pass
+-------------------------------------------
+
+The router ran on 14 threads from the global-route database, with no pass
+limit. Pin access took about 14 minutes. From ``logs/detail_route.log``::
+
+    [INFO DRT-0199]   Number of violations = 33641.
+    [INFO DRT-0267] cpu time = 10:28:56, elapsed time = 00:53:14, memory = 44592.92 (MB), peak = 47695.24 (MB)
+    [INFO DRT-0199]   Number of violations = 4863.
+    [INFO DRT-0267] cpu time = 13:21:35, elapsed time = 01:08:00, memory = 44803.62 (MB), peak = 47731.64 (MB)
+
+=====  ==========================  ==========================  ==========================
+pass   r05 (two passes)            r06 ECO, all nets again     r07
+=====  ==========================  ==========================  ==========================
+0      38,813 (38 min)             39,660 (43 min)             33,641 (53 min)
+1      7,042 (51 min)              7,264 (52 min)              4,863 (68 min)
+2                                  5,976 (28 min)              stopped
+3                                  1,378 (17 min)
+=====  ==========================  ==========================  ==========================
+
+The run was stopped early in pass 2 and wrote no database, so its
+violations were not read by type or place. Pass 1 left a third fewer than
+in r05 and r06. The router now writes a report after every pass
+(``-drc_report_iter_step 1``), so the next start shows where each pass
+leaves its violations. Stage stamps are content-based, so the next start
+reruns only detailed routing, on the same global-route database.
+
+Not run: detailed routing to its end, the ECO stage, finish, the GDS, the
+whole sign-off run and the own checks on the final database.

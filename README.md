@@ -24,55 +24,60 @@ design, cells coloured by unit.
 ## Status
 
 Not signed off. The last whole `signoff run` (run r05, verdict SIGNOFF FAIL)
-failed 8 of its 28 applicable checks. Every failing item is listed in
-`signoff/pending` with its figure.
+failed 8 of its 28 applicable checks, and every failing item is listed in
+`signoff/pending` with its figure. Run r07 is the first closure run from an
+empty build folder; it is globally routed and its detailed routing has not
+finished (below).
 
 Closed: the RTL at full size (LANES = 8) passes its eleven-run bench, the
 mutant draw and coverage under `signoff`, and the bench also passes on the
-synthesized and on the final netlist from three random starts and from all
-ones (`signoff` gatesim, 22 of 22 items). The RTL and the outline are
-frozen (below). Run r05 takes the level at 1.0 GHz through clock trees for
-both clocks, balanced to one insertion delay with the SRAM clock pins hung
-on the register tree, setup and hold repair at SS and FF, global routing
-on M2 to M7 with no overflow, two detailed-routing passes, fill and a GDS.
-In the whole sign-off run of that GDS, in both modes, these checks pass:
+synthesized and on the final netlist of r05 from three random starts and
+from all ones (`signoff` gatesim, 22 of 22 items). Run r05 took the level
+at 1.0 GHz through clock trees, global routing without overflow, two
+detailed-routing passes, fill and a GDS, and its whole sign-off run passed
 lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
 placement, grid, macros, power (146 mW), crossings, parasitics, corners,
 sdc, constrained, exceptions and goals. The 16 scan chains shift a pattern
 through on the final netlist.
 
-Open (runs r05 and r06, `runs/r05_routed.rst`, `runs/r06_eco.rst`):
+Run r06 (`runs/r06_eco.rst`) ran the ECO stage on r05's routed database,
+and `signoff run --only timing` on its GDS gives setup +20.6 ps in both
+modes at every corner, hold -5.7 ps at one scan input at FF (SS and TT
+pass), 90.5 ps of clock slew at TT on the two feature-pipe valid flops
+against 60 ps, and 33 slew pins (worst 333.7 ps against 320) and one
+capacitance pin in the fetch network.
 
-- Detailed routing is not clean. Two passes (1 hour 29 minutes on 14
-  threads, 47.6 GB at the peak) left 7,042 router violations. `signoff`
-  counts what they leave as 443 shorts and 38 failing LEF rule items in
-  `routing`, 318 shorts in `lvs` and 19 failing rules in `drc` (160 of
-  800 windows), all at the router's leftovers.
-- Static IR drop is 9.08% on VDD and 9.83% on VSS against 3%. The drop is
-  spread over the core: the M5 and M6 straps stand 10.8 um apart, five and
-  two and a half times the platform grid's pitch. A denser grid changes the
-  floorplan stage, so it needs a whole new run.
-- Slack: setup -24.6 ps at two output-slot clock-gate enables (SS), hold
-  -22.7 ps (SS), -17.6 ps (TT) and -15.3 ps (FF, 27 ends) at fetch-line
-  scan inputs. Electrical: 299 slew and up to 37 capacitance misses in the
-  fetch network. Clocks: 92.2 ps of slew at TT on two feature-pipe clock
-  pins against 60 ps.
-- Run r06 (`runs/r06_eco.rst`, flow of commit 2ede08d) adds the ECO stage
-  (`flow/eco.tcl`, between detailed routing and finish). It repairs slew,
-  capacitance, setup and hold on the extracted routes, then takes every
-  signal wire off and routes the level again (four passes, 2 h 21 min).
-  The flow's extracted figures go from r05's setup -17.9 ps, hold
-  -28.4 ps (15 ends), 305 slew and 31 capacitance misses and 7,042 router
-  violations to setup +28.6 ps, hold -7.5 ps (one scan input), 33 slew
-  misses, none of capacitance and 1,378 router violations, 927 of them
-  rectangle-only misses, most on M4 and M5. No whole sign-off run has
-  judged r06 yet, so `signoff/pending` still gives r05's figures. The
-  stage's first form, which rerouted only the changed nets over the kept
-  wiring, stopped on broken connectivity in 21,623 nets after one pass;
-  the cause was not found.
-- The `structure` item of r05 (four constant AXI4-Lite response bits) is
-  closed by an `[[allow]]` entry with its reason; the next whole run will
-  show it.
+Run r07 (`runs/r07_closure.rst`, RTL and flow of commit 9db45ce and later)
+takes every class of r05's failures at its cause:
+
+- setup: the output FIFO's slot clock gates no longer see
+  `m_axis_depth_tready` (RTL change, with r05's sign-off report as its
+  reason); the ready input reaches the slot registers' D pins with 342 ps
+  to spare at placement.
+- IR drop: a power grid derived in the specification and reviewed (design
+  review R19 to R25). The r05 grid's M6 straps blocked most stacks from M5
+  to M8. OpenROAD's solver on the same currents gives 2.00% (VDD) and
+  2.78% (VSS) for the new grid against 18.2% and 11.6% for r05's.
+- routing: the clock trunk rule keeps the default width, because the kit's
+  width tables allow no double-width wire on M4 to M7; pin-access padding
+  for many-input cells in the densest modules; the router runs to its own
+  end.
+- hold: repaired at SS, TT and FF, with margins of 5, 8 and 10 ps at the
+  tree, the global routes and the ECO.
+- electrical: repair to 80% of the slew and capacitance limits.
+- clock slew: leaf buffers for clock pins far from their drivers.
+- ECO: extraction runs in a session of its own, because it drops the
+  router's patches, which broke connectivity in the ECO's incremental form;
+  only nets on changed cells are rerouted.
+
+Run r07 reached global routing from an empty build folder with no overflow
+(four extra iterations) and with timing met on the routes' estimate at all
+three corners (setup +1.7 ps, hold +7.4 ps). Its detailed routing left
+33,641 violations after pass 0 and 4,863 after pass 1 (r05: 38,813 and
+7,042) and was stopped early in pass 2, so r07 has no routed database, GDS
+or sign-off figures yet. The router runs again from the saved global-route
+database. Hold buffers rose to 10,345 at global routing (8,070 in r05), the
+cost of repairing TT and of the larger margins.
 
 Known weaknesses: the mutant draw of the current RTL leaves one survivor in
 the control logic, the lost reset of `u_cost.sad_valid`. That register is a
@@ -103,7 +108,9 @@ Figures come from run r05 (flow of commit 3cec109, RTL of a58516c) and run
 r06 (flow of commit 2ede08d, same RTL) as each row says; `runs/` has the records. The whole sign-off run of r05
 was made on the tree of commit cec73c2, with the configuration's `flow`
 variable already added and the `[[allow]]` entry for the response bits not
-yet; `runs/signoff.csv` holds its figures.
+yet; `runs/signoff.csv` holds its figures. Run r07 (stages through global routing
+on the sources of commit 9db45ce) has only global-route figures so far,
+given in Status and in `runs/r07_closure.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
