@@ -129,17 +129,18 @@ clock-report:
 # Sign-off of the routed level
 # The whole command first, then the own checks on the final database, then
 # the hand-off views. Each step runs even when an earlier one fails, and the
-# target fails if any of them did.
+# target fails if any of them did. The whole run writes its figures to
+# runs/signoff.csv, which is then committed with the run's record.
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	$(SIGNOFF) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 signoff-checks: final
 	@failed=0; \
-	for check in scan-shift-check reset-check reset-check-gate slvt-share utilization cell-classes; do \
+	for check in scan-shift-check reset-check reset-check-gate slvt-share utilization cell-classes clock-report; do \
 	    $(MAKE) --no-print-directory CHECKED_DB=$(FINAL_DB) $$check || failed=1; \
 	done; \
 	python3 -c 'import sys, tomllib; \

@@ -65,16 +65,28 @@ set hold_buffers 0
 for {set round 0} {$round < 3} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0]
     if {![llength $ends]} break
-    set pins {}
+    # Pins and cells are kept, not path ends, since a path end does not
+    # outlive the next netlist change. Ports have no cell and are left out.
+    set loads [dict create]
     foreach end $ends {
-        if {![[$end pin] is_top_level_port]} {
-            lappend pins [get_full_name [$end pin]]
+        set pin [get_property $end endpoint]
+        set iterm [sta::sta_to_db_pin $pin]
+        # A buffer adds about 15 ps at SS, so an end without that much
+        # setup slack to spare is left to the report.
+        if {$iterm ne "NULL" && [get_property $pin slack_max] > 30.0} {
+            dict set loads [get_full_name $pin] [list $pin [$iterm getInst]]
         }
     }
-    if {![llength $pins]} break
-    foreach pin [lsort -unique $pins] {
-        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_hold_buffer$hold_buffers \
-            -net_name eco_hold$hold_buffers
+    if {![dict size $loads]} break
+    dict for {name load} $loads {
+        lassign $load pin cell
+        # insert_buffer numbers the names it is given and returns the cell.
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+                                             -buffer_name eco_hold_buffer -net_name eco_hold]]
+        # The buffer goes where its load is, and detailed placement
+        # legalizes it below.
+        $buffer setLocation {*}[$cell getLocation]
+        $buffer setPlacementStatus PLACED
         incr hold_buffers
     }
 }
