@@ -399,8 +399,9 @@ never rotated.
 ================================  ======  ========================================
 macros                            orient  place
 ================================  ======  ========================================
-``u_bank0`` over ``u_bank1``      MY      west column, flush west and north, 168
-                                          um tall, pins toward the fetch network
+``u_bank0`` over ``u_bank1``      MY      west column, flush west and north,
+                                          0.48 um apart, 168.48 um tall, pins
+                                          toward the fetch network
 ``u_bank2`` over ``u_bank3``      R0      east column, flush east and north
 ``u_state0`` and ``u_state1``     MY      south edge, west pair, pins east toward
                                           the sweep logic
@@ -410,6 +411,10 @@ macros                            orient  place
                                           other above the cost unit
 ================================  ======  ========================================
 
+The two banks of a column stand 0.48 um (ten M4 tracks) apart: abutted,
+the lowest read pin of the upper bank lies 48 nm from the lower bank's M4
+obstruction, and the kit's M4 spacing table asks 72 nm next to wide metal,
+a violation that no routing can remove (runs r06 and r07).
 Every pin edge keeps 20 um free in front of it, every macro a 10 um halo,
 and no row narrower than 14 um is left, since such rows get no taps. The
 bank columns leave a south band of about 72 um. The feature bus pins sit in its

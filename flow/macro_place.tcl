@@ -41,9 +41,9 @@ set diffrows [find_macro fakeregfile_128x64 u_cost/u_diffrows/u_macro]
 # Window banks
 # Words 0 and 1 stand in columns flush with the west and east edges and the
 # north edge, pins toward the fetch network in the centre. The even line
-# bank is on top in each column.
+# bank is on top in each column, bank_gap above the odd one.
 lassign [size_of $bank0] bank_width bank_height
-set bank_bottom [expr {$core_top - 2 * $bank_height}]
+set bank_bottom [expr {$core_top - 2 * $bank_height - $bank_gap}]
 set west_front [expr {$core_left + $bank_width}]
 set east_front [expr {$core_right - $bank_width}]
 place $bank0 $core_left [expr {$core_top - $bank_height}] MY

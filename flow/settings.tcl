@@ -24,6 +24,12 @@ set frozen_die {314.28 241.92}
 # Macros
 set macro_halo 10.0
 set pin_channel 20.0
+# Gap between the two window banks of a column. Abutted, the lowest read
+# pin of the upper bank (rd_out[0], 48 nm above its edge on M4) stood 48 nm
+# from the lower bank's M4 obstruction, where the kit's spacing table asks
+# 72 nm next to wide metal: the router's last two violations in runs r06 and
+# r07. Ten M4 tracks.
+set bank_gap 0.48
 set row_min_width 14.0
 set tap_distance 25
 

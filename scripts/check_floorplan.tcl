@@ -8,6 +8,8 @@ set aspect_target 1.3
 set halo_min 10.0
 set channel_min 20.0
 set row_min 14.0
+# Gap between the two banks of a column (specification, floorplan)
+set bank_gap 0.48
 set feature_band_max 44.0
 set feature_layers {M4 M6}
 set top_signal_layer M7
@@ -168,8 +170,9 @@ if {$block_count != [dict size $macros]} {
 }
 if {[llength $plan_errors] == 0} {
     foreach {upper lower} {u_cache/u_bank0/u_macro u_cache/u_bank1/u_macro u_cache/u_bank2/u_macro u_cache/u_bank3/u_macro} {
-        if {abs([lindex [box [dict get $macros $upper]] 1] - [lindex [box [dict get $macros $lower]] 3]) > 0.05} {
-            lappend plan_errors "$upper does not stand on $lower"
+        set gap [expr {[lindex [box [dict get $macros $upper]] 1] - [lindex [box [dict get $macros $lower]] 3]}]
+        if {abs($gap - $bank_gap) > 0.05} {
+            lappend plan_errors [format "%s stands %.3f um above %s, not %.2f" $upper $gap $lower $bank_gap]
         }
     }
 }
