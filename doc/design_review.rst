@@ -94,3 +94,32 @@ With the denser cuts the deck's V5.M6.AUX.2 and V7.M8.AUX.2 markers, which
 sign-off discards as it does for the kit's own blocks, grow with the number
 of cuts, and so does the deck's run time.
 
+
+Bank spacing review
+-------------------
+
+Run r08 moves the two window banks of each column 0.48 um apart. The change
+was reviewed by reading the requirements, the change, the flow scripts that
+place the macros, rows, taps and the power grid, and the kit's LEFs, while
+r08's placement ran. The review found that the gap clears the failing pin
+and the upper bank's bottom VSS stripe, which touched the lower bank's
+obstruction when abutted, and that the tapcell halo keeps rows, taps and
+cells out of the gap.
+
+=====  ================================================  ========  ====================================================  ==================================================
+#      failing case                                      severity  fix                                                   covered by
+=====  ================================================  ========  ====================================================  ==================================================
+R26    The floorplan check's bank gap test never ran     low       The gap is tested whenever both banks are found,      ``tests/cases/floorplan_check`` (bank 3 moved up
+       on its bad input (the damaged database failed               within 5 nm, and the bad input abuts bank 3 against   against bank 2); floorplan check on r08
+       earlier on the rotated bank), and its 50 nm                 bank 2
+       tolerance accepted nine or eleven tracks
+R27    The integration notes gave the old lower edge     low       The notes give both edges with the run they hold for  ``doc/integration.rst``; macro stage of r08
+       of the bank columns (72.8 um)
+R28    An M8 strap (156.33 to 158.33 um) lies over the   low       Read the grid stage of r08 for dropped or trimmed     grid stage of r08 (open); sign-off drc and ir of
+       gap, where the banks' own M5 straps may leave               stacks over the gap
+       only a sliver for the M5 to M8 stacks                                                                             r08 (open)
+R29    Comments and the specification paragraph on the   low       The specification paragraph is rewritten; the flow    none
+       gap read as run history                                     setting's comment waits for the next change to
+                                                                   ``flow/settings.tcl``, since any edit there reruns
+                                                                   every stage of r08
+=====  ================================================  ========  ====================================================  ==================================================

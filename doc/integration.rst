@@ -38,7 +38,8 @@ utilization    46.93% at the start, 51.99% in the final database of r06
 The outline was frozen with the RTL at commit a58516c and stays fixed in
 later runs. The window banks stand in two columns flush with the north edge,
 x = 1.08 to 34.33 um in the west and 279.95 to 313.20 um in the east, down to
-y = 72.8 um. The four sweep-state macros sit on the south edge between
+y = 72.8 um (72.4 um from run r08 on, where the two banks of a column stand
+0.48 um apart). The four sweep-state macros sit on the south edge between
 x = 44.33 and 269.95 um, up to y = 47.9 um. The reference buffer and the
 difference rows sit on the north edge between x = 130.42 and 175.50 um.
 

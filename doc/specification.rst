@@ -411,10 +411,11 @@ macros                            orient  place
                                           other above the cost unit
 ================================  ======  ========================================
 
-The two banks of a column stand 0.48 um (ten M4 tracks) apart: abutted,
-the lowest read pin of the upper bank lies 48 nm from the lower bank's M4
-obstruction, and the kit's M4 spacing table asks 72 nm next to wide metal,
-a violation that no routing can remove (runs r06 and r07).
+The two banks of a column stand ten M4 tracks apart. Abutted, the lowest
+read pin of the upper bank lies 48 nm from the lower bank's M4 obstruction,
+where the kit's spacing table asks 72 nm beside wide metal, and no route
+can remove that violation (runs r06 and r07).
+
 Every pin edge keeps 20 um free in front of it, every macro a 10 um halo,
 and no row narrower than 14 um is left, since such rows get no taps. The
 bank columns leave a south band of about 72 um. The feature bus pins sit in its

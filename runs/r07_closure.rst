@@ -101,32 +101,76 @@ demand in the sweep channel is under half its capacity. There is no
 overflow, and timing is met on the routes' estimate, so detailed routing
 started on 14 threads.
 
-Detailed routing, stopped in its third pass
--------------------------------------------
+Detailed routing, first start (stopped)
+---------------------------------------
 
 The router ran on 14 threads from the global-route database, with no pass
-limit. Pin access took about 14 minutes. From ``logs/detail_route.log``::
+limit. From ``logs/detail_route.log``::
 
     [INFO DRT-0199]   Number of violations = 33641.
     [INFO DRT-0267] cpu time = 10:28:56, elapsed time = 00:53:14, memory = 44592.92 (MB), peak = 47695.24 (MB)
     [INFO DRT-0199]   Number of violations = 4863.
     [INFO DRT-0267] cpu time = 13:21:35, elapsed time = 01:08:00, memory = 44803.62 (MB), peak = 47731.64 (MB)
 
+It was stopped early in pass 2 to land and wrote no database.
+
+Detailed routing to its end
+---------------------------
+
+The second start (commit 9525dda, which only adds a report after each
+pass) ran the same global-route database on 14 threads to the router's own
+end, 2 h 47 min in all, peak 47.8 GB with up to 7 GB in swap and nothing
+else running. Passes 0 and 1 repeat the first start to the violation:
+
 =====  ==========================  ==========================  ==========================
 pass   r05 (two passes)            r06 ECO, all nets again     r07
 =====  ==========================  ==========================  ==========================
-0      38,813 (38 min)             39,660 (43 min)             33,641 (53 min)
-1      7,042 (51 min)              7,264 (52 min)              4,863 (68 min)
-2                                  5,976 (28 min)              stopped
-3                                  1,378 (17 min)
+0      38,813 (38 min)             39,660 (43 min)             33,641 (49 min)
+1      7,042 (51 min)              7,264 (52 min)              4,863 (60 min)
+2                                  5,976 (28 min)              3,647 (27 min)
+3                                  1,378 (17 min)              111 (14 min)
+4                                                              24 (2 min)
+5-63                                                           2 (under 1 min each)
 =====  ==========================  ==========================  ==========================
 
-The run was stopped early in pass 2 and wrote no database, so its
-violations were not read by type or place. Pass 1 left a third fewer than
-in r05 and r06. The router now writes a report after every pass
-(``-drc_report_iter_step 1``), so the next start shows where each pass
-leaves its violations. Stage stamps are content-based, so the next start
-reruns only detailed routing, on the same global-route database.
+``scripts/drc_summary.py`` on the report after pass 1 (the rectangle-only
+misses of r05 and r06 are gone with the trunk rule at default width)::
 
-Not run: detailed routing to its end, the ECO stage, finish, the GDS, the
-whole sign-off run and the own checks on the final database.
+    type                        M1     M2     M3     M4     M5     M6     V2     V3     V4     V5     V6     all
+    Lef58EolKeepOut                   960    346    522     70      3                                       1901
+    Recheck                      5    576    354     30                                                      965
+    Metal Spacing              211     80    324    121     26     69                                        831
+    Lef58SpacingEndOfLine             205     93    117     16      1                                        432
+    Short                             202     80    119      9     16                                        426
+    Lef58CutSpacingTable                                                        200     77      9      4     290
+    Cut Short                                                             13      2      2                    17
+
+    violations by tile of 39.3 x 40.3 um, north at the top
+    y \ x        0     39     79    118    157    196    236    275
+      202       10     44     71      1     40    345    335      0
+      161        2     74    169    197    241    366    360      0
+      121       18     40     86     77     34     26     55      1
+       81        9     79    313    172    106    124     12      0
+       40       20      0     33    107     84     19      5      0
+        0       35      0      5    517    623      2      0      6
+
+The passes clear the sweep channel (south centre) and the cost unit's
+corner east of the difference rows (north east) last. The two violations
+that no pass removes are the same two as in r06's ECO route::
+
+    violation type: Metal Spacing
+        srcs: inst:u_cache/u_bank1/u_macro net:u_cache/bank0_data\[0\]
+        bbox = (34.3060, 156.8640) - (34.3300, 156.9120) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_cache/u_bank3/u_macro net:u_cache/bank2_data\[0\]
+        bbox = (279.9500, 156.8640) - (279.9740, 156.9120) on Layer M4
+
+Cause: the two banks of each column were abutted (bank 1 from 72.864 to
+156.864 um, bank 0 from 156.864 um). The upper bank's ``rd_out[0]`` pin
+lies 48 to 72 nm above its lower edge on M4, so it stands 48 nm from the
+lower bank's M4 obstruction, and the kit's M4 spacing table asks 72 nm
+next to metal wider than 25 nm. The pin is the macro's own, so no route
+can mend it; r05's whole sign-off run listed both among its routing
+items. The fix is in the floorplan: the banks stand 0.48 um apart from
+commit 2fb7f60 on, which run r08 takes.
+

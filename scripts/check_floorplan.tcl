@@ -8,7 +8,6 @@ set aspect_target 1.3
 set halo_min 10.0
 set channel_min 20.0
 set row_min 14.0
-# Gap between the two banks of a column (specification, floorplan)
 set bank_gap 0.48
 set feature_band_max 44.0
 set feature_layers {M4 M6}
@@ -168,12 +167,11 @@ foreach inst [$block getInsts] {
 if {$block_count != [dict size $macros]} {
     lappend plan_errors "$block_count macros in the design, [dict size $macros] in the plan"
 }
-if {[llength $plan_errors] == 0} {
-    foreach {upper lower} {u_cache/u_bank0/u_macro u_cache/u_bank1/u_macro u_cache/u_bank2/u_macro u_cache/u_bank3/u_macro} {
-        set gap [expr {[lindex [box [dict get $macros $upper]] 1] - [lindex [box [dict get $macros $lower]] 3]}]
-        if {abs($gap - $bank_gap) > 0.05} {
-            lappend plan_errors [format "%s stands %.3f um above %s, not %.2f" $upper $gap $lower $bank_gap]
-        }
+foreach {upper lower} {u_cache/u_bank0/u_macro u_cache/u_bank1/u_macro u_cache/u_bank2/u_macro u_cache/u_bank3/u_macro} {
+    if {![dict exists $macros $upper] || ![dict exists $macros $lower]} continue
+    set gap [expr {[lindex [box [dict get $macros $upper]] 1] - [lindex [box [dict get $macros $lower]] 3]}]
+    if {abs($gap - $bank_gap) > 0.005} {
+        lappend plan_errors [format "%s stands %.3f um above %s, not %.3f" $upper $gap $lower $bank_gap]
     }
 }
 result macros [expr {[llength $plan_errors] == 0}] \

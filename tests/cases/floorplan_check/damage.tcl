@@ -1,5 +1,6 @@
-# A placed database with three floorplan faults: a rotated bank, a feature
-# bus pin on the north edge and a cell in a macro halo
+# A placed database with four floorplan faults: a rotated bank, banks of a
+# column abutted, a feature bus pin on the north edge and a cell in a macro
+# halo
 
 read_db $::env(DPE_PLACED)
 set block [ord::get_db_block]
@@ -9,6 +10,13 @@ set bank [$block findInst u_cache/u_bank0/u_macro]
 $bank setPlacementStatus PLACED
 $bank setOrient R90
 $bank setPlacementStatus FIRM
+
+# Bank 3 moved up against bank 2
+set upper [[$block findInst u_cache/u_bank2/u_macro] getBBox]
+set lower [$block findInst u_cache/u_bank3/u_macro]
+$lower setPlacementStatus PLACED
+$lower setLocation [lindex [$lower getLocation] 0] [expr {[$upper yMin] - [[$lower getBBox] getDY]}]
+$lower setPlacementStatus FIRM
 
 # feat_in_data[5] moved to the north edge, on M5
 set die [$block getDieArea]

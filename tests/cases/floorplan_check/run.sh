@@ -30,5 +30,9 @@ for item in macros pin_sides halos; do
         verdict=FAIL
     fi
 done
+if ! grep -q "u_cache/u_bank2/u_macro stands 0.000 um above u_cache/u_bank3/u_macro" "$work/check.log"; then
+    echo "the check did not find the abutted banks"
+    verdict=FAIL
+fi
 echo "floorplan check case: $verdict"
 [ $verdict = PASS ]
