@@ -53,7 +53,14 @@ foreach inst [$block getInsts] {
 
 # Repair, with the changed nets routed globally as it goes
 global_route -start_incremental
-repair_design {*}$electrical_margins
+# On extracted wires the flow's counts agree with sign-off's, so the ECO
+# repairs to 5% inside the limits and 3 ps of hold. In r07 the margins of
+# settings.tcl (20% and 10 ps) turned 2 slew and 4 capacitance misses into
+# 309 buffers, and 586 new cells in all made the router's first ECO pass
+# as long as a full routing pass (24,453 violations in 54 minutes).
+set eco_electrical_margins {-slew_margin 5 -cap_margin 5}
+set eco_hold_margin 3
+repair_design {*}$eco_electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
 repair_timing -hold -hold_margin $eco_hold_margin
 
