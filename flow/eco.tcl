@@ -53,6 +53,65 @@ foreach inst [$block getInsts] {
 
 # Repair, with the changed nets routed globally as it goes
 global_route -start_incremental
+
+# Clock pins near the typical-corner slew limit
+# Sign-off holds every clock pin to 60 ps at TT, and repair_design leaves
+# clock nets alone. A tree buffer or clock gate that drives a pin above
+# 57 ps at TT is sized up one step, for up to three rounds. In r07 five
+# drivers took the worst pin from 61.1 to 58.7 ps.
+set clock_slew_limit 57.0
+set drive_ladder {
+    BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+    ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
+}
+
+proc typical_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes tt $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+        error "eco: no typical slew in '$text'"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+set clock_pins [get_pins -of_objects [all_registers] -filter "is_clock==1"]
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+    set drivers [dict create]
+    set worst 0.0
+    foreach pin $clock_pins {
+        if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+        set slew [typical_slew $pin]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $clock_slew_limit} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    puts [format "eco: clock pins up to %.1f ps at tt, %d drivers over %.0f ps" $worst [dict size $drivers] $clock_slew_limit]
+    if {![dict size $drivers] || $round == 3} break
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+            puts "eco: $name ($master) cannot be sized up"
+            continue
+        }
+        set step [lsearch -exact $drive_ladder $size]
+        set next [lindex $drive_ladder [expr {$step + 1}]]
+        if {$step < 0 || $next eq "" || [string index $next 0] ne [string index $size 0]} {
+            puts "eco: $name ($master) is at its largest size"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster ${next}_$flavour]
+        incr upsized
+    }
+}
+puts "eco: $upsized clock drivers sized up"
+
 # On extracted wires the flow's counts agree with sign-off's, so the ECO
 # repairs to 5% inside the limits and 3 ps of hold. In r07 the margins of
 # settings.tcl (20% and 10 ps) turned 2 slew and 4 capacitance misses into
