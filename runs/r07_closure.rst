@@ -174,3 +174,39 @@ can mend it; r05's whole sign-off run listed both among its routing
 items. The fix is in the floorplan: the banks stand 0.48 um apart from
 commit 2fb7f60 on, which run r08 takes.
 
+ECO stage, stopped after its first routing pass
+-----------------------------------------------
+
+Extraction ran in its own session and wrote ``5_2_detail_route.spef``. The
+ECO session read it for the three corners. From ``logs/eco.log``::
+
+    routed, extracted: setup WNS 31.2 ps TNS 0 ps, hold WNS -39.1 ps TNS -561 ps
+    routed, extracted: 2 slew and 4 capacitance violations
+    [INFO RSZ-0034] Found 141 slew violations.
+    [INFO RSZ-0036] Found 145 capacitance violations.
+    [INFO RSZ-0038] Inserted 309 buffers in 237 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 1842 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 277 hold buffers.
+    eco: 0 hold buffers in front of load pins
+    eco: 4794 cells added or changed, 0 removed
+    eco: wires of 6887 nets taken off
+    [INFO DRT-0199]   Number of violations = 24453.
+    [INFO DRT-0267] cpu time = 10:30:17, elapsed time = 00:53:50, memory = 42858.17 (MB), peak = 46819.91 (MB)
+
+The routes took 46.5 ps of hold from the global-route estimate (+7.4 ps)
+and gave 31.2 ps of setup to spare. The repair at the margins of
+``flow/settings.tcl`` (20% of the slew and capacitance limits, 10 ps of
+hold) turned 2 slew and 4 capacitance misses into 309 buffers and added
+277 hold buffers. The incremental form ran without the connectivity
+breaks of r06, but with 586 new cells placed among the kept wires its
+first pass left 24,453 violations in 54 minutes, as long as a full
+routing pass. It was stopped in pass 1, together with the ECO, to give the
+machine to r08, since r07 cannot be signed off with the abutted banks.
+
+From commit 8e53d86 the ECO repairs to 5% inside the limits and 3 ps of
+hold, because on extracted wires the flow's counts agree with sign-off's
+(r06: 33 slew pins by both).
+
+Not run on r07: the ECO's later passes, finish, the GDS, the whole
+sign-off run and the own checks on a final database.

@@ -23,9 +23,12 @@ r05   3cec109   state macros toward the sweep,  GDS, two   -17.9     -25       -
 r06   2ede08d   ECO on the extracted routes,    GDS, four  +28.6     0         -7.5      0         1,378   16,560 um2  149,588
                 every net routed again          routing                        (1 end)   (incr.)   router
                                                 passes                                             count
-r07   9db45ce   slot gates off the ready port,  global     +1.7      0         +7.4      0         --      16,572 um2  152,319
-                derived power grid, trunk rule  route      (GR)                (GR)
-                at default width, hold at TT
+r07   9db45ce   slot gates off the ready port,  detailed   +31.2     0         -39.1     0         2       16,572 um2  152,319
+                derived power grid, trunk rule  routing,   (+1.7     (0 at     (+7.4 at            router
+                at default width, hold at TT    ECO        at GR)    GR)       GR)                 count
+                                                stopped
+r08   2fb7f60   window banks 0.48 um apart      global     --        --        --        --        --      16,572 um2  --
+                                                route
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of r05 (``r05_routed.rst``, ``signoff.csv``) ended
@@ -35,7 +38,7 @@ item. Its slack figures are setup -24.6 ps and hold -22.7 ps, both at SS.
 
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
-``r06_eco.rst``, ``r07_closure.rst``. The DRC
-column of r05 and r06 is the router's own count after its last pass, and their
-timing is extracted, with the global-route figures in brackets. Cell area is that of synthesis.
+``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``. The DRC
+column of r05 to r07 is the router's own count after its last pass, and their
+timing is extracted (r07 before its ECO), with the global-route figures in brackets. Cell area is that of synthesis.
 Cells are counted at the last stage reached, taps left out.
