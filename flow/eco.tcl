@@ -54,6 +54,176 @@ foreach inst [$block getInsts] {
 # Repair, with the changed nets routed globally as it goes
 global_route -start_incremental
 
+# Port registers far from the mean clock arrival
+# Sign-off holds the clock arrival of every register on a port path within
+# 50 ps of the mean at each corner (100 ps on axil_clk). A port register
+# on an ungated branch that hangs more than port_offset_limit from the
+# mean at SS moves to the nearest ungated leaf net of the same tree whose
+# sinks arrive within 10 ps of the mean. Clock gates and gated registers
+# are only reported. In r08's tree the eight output-slot flags
+# u_out/occupied hung 60 ps late.
+set port_offset_limit 40.0
+
+proc clock_arrival {pin clock} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
+                && $scene eq "ss" && $name eq $clock} {
+                lappend times [sta::time_sta_ui [$path arrival]]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# The clock port behind a clock net and whether a clock gate lies between
+proc clock_source {net} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gated]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+        if {$net eq "NULL"} break
+    }
+    return {}
+}
+
+proc iterm_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+sta::worst_slack_cmd max
+set data_ports {}
+foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|rst_n|s_axil_aresetn)} [get_full_name $port]]} {
+        lappend data_ports $port
+    }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $data_ports -endpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+        dict set port_registers [[$iterm getInst] getName] [$iterm getInst]
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+        dict set port_registers [[$iterm getInst] getName] [$iterm getInst]
+    }
+}
+
+set moved 0
+foreach clock {clk axil_clk} {
+    set sum 0.0
+    set count 0
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+        set time [clock_arrival $pin $clock]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend leaves [$net getName] $time
+    }
+    set mean [expr {$sum / $count}]
+
+    # Leaf nets driven by a tree buffer whose sinks sit near the mean
+    set targets {}
+    dict for {name times} $leaves {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set source [clock_source $net]
+        if {![llength $source] || [lindex $source 1]} continue
+        set average [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {abs($average - $mean) <= 10.0 && [llength $times] < 30} {
+            lappend targets [list $net [iterm_location $driver] [lindex $source 0]]
+        }
+    }
+
+    set offsets {}
+    dict for {name inst} $port_registers {
+        if {![regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]} continue
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$clock_iterm getName /]]
+        set time [clock_arrival $pin $clock]
+        if {$time eq ""} continue
+        lappend offsets [expr {$time - $mean}]
+        if {abs($time - $mean) <= $port_offset_limit} continue
+        set net [$clock_iterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+        set source [clock_source $net]
+        if {$driver eq "" || ![string match BUF* [$driver getName]] || ![llength $source] || [lindex $source 1]} {
+            puts [format "eco: port register %s is %+.1f ps from the %s mean on a gated or unbuffered net, left" \
+                $name [expr {$time - $mean}] $clock]
+            continue
+        }
+        lassign [iterm_location $clock_iterm] x y
+        set best ""
+        set best_distance 1e18
+        foreach target $targets {
+            lassign $target candidate location port
+            if {$port ne [lindex $source 0]} continue
+            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: no leaf net near the $clock mean for $name"
+            continue
+        }
+        $clock_iterm disconnect
+        $clock_iterm connect $best
+        incr moved
+        puts [format "eco: port register %s moved from %s (%+.1f ps) to %s, %.1f um away" $name [$net getName] \
+            [expr {$time - $mean}] [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+    if {[llength $offsets]} {
+        puts [format "eco: %d %s port registers from %+.1f to %+.1f ps of the mean %.1f ps at ss" [llength $offsets] $clock \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+    }
+}
+puts "eco: $moved port registers moved to other leaf nets"
+
 # Clock pins near the typical-corner slew limit
 # Sign-off holds every clock pin to 60 ps at TT, and repair_design leaves
 # clock nets alone. A tree buffer or clock gate that drives a pin above
