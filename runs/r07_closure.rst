@@ -177,8 +177,9 @@ commit 2fb7f60 on, which run r08 takes.
 ECO stage, stopped after its first routing pass
 -----------------------------------------------
 
-Extraction ran in its own session and wrote ``5_2_detail_route.spef``. The
-ECO session read it for the three corners. From ``logs/eco.log``::
+The ECO stage ran on the ``flow/eco.tcl`` of commit 9d08b2c. Extraction
+ran in its own session and wrote ``5_2_detail_route.spef``, and the ECO
+session read it for the three corners. From ``logs/eco.log``::
 
     routed, extracted: setup WNS 31.2 ps TNS 0 ps, hold WNS -39.1 ps TNS -561 ps
     routed, extracted: 2 slew and 4 capacitance violations

@@ -41,21 +41,56 @@ tree                   clk 473 ps at SS,    clk 502 ps at SS,       target of th
                        335 delay buffers    816 delay buffers       buffers that balance the branches
 tree, before repair    -41.2 / -77.4 ps     -46.0 / -70.6 ps        setup / hold over three corners
 tree, after repair     -1.7 / +3.9 ps       -6.0 / +2.0 ps
-hold buffers, tree     8,443                4,386
+hold buffers, tree     8,443                4,386                   as ``RSZ-0032`` counts them
 global route overflow  0 after 4 extra      0 after 4 extra
                        iterations           iterations
 global route, before   -41.2 / -2.9 ps      -68.6 / -13.0 ps
 repair
+global route, after    +1.7 / +7.4 ps       +1.8 / +6.4 ps          1,974 more hold buffers by
+repair                                                              ``RSZ-0032`` (r07 1,902)
+cells                  152,319              154,622                 ``scripts/cell_classes.tcl``: hold
+                                                                    12,147 (10,345), repair 4,738
+                                                                    (4,717), tree 5,404 (4,921)
 =====================  ===================  ======================  =====================================
 
-With the banks 0.48 um lower, the tree builder took another branch
-structure for clk: a target 29 ps later and 481 more delay buffers, which
-balance the branches far better, so the tree repair needed half the hold
-buffers of r07. A hold profile of r07's tree (``scripts/hold_profile.tcl``)
+With bank 1 and bank 3 0.48 um lower, the tree builder took another
+branch structure for clk, with a target 29 ps later and 481 more delay
+buffers. The repair's own line reports 4,386 hold buffers against r07's
+8,443, but the cell count by class on the global-route database gives
+12,147 hold cells against 10,345, so in r08 the repair's line does not
+count every cell it inserts (in r07 the two agree exactly). The hold cost
+did not fall. A hold profile of r07's tree (``scripts/hold_profile.tcl``)
 had traced its hold ends to skew: 1,416 ends in the stepper from the
 register file's pending bank, 44 ps later on the core tree than on the
 AXI4-Lite tree, and the port inputs of the ingest, the feature pipe and the
 register file.
 
-Not run in this record: the repair after global routing to its end,
-detailed routing, the ECO stage, finish and sign-off.
+Port registers and clock slew on the tree
+-----------------------------------------
+
+Sign-off holds the clock arrival of every register on a port path within
+50 ps of the mean at each corner (100 ps on ``axil_clk``) and the slew at
+every clock pin to 60 ps at TT. Read on r08's tree database with placement
+parasitics at SS, the eight output-slot flags ``u_out/occupied[0..7]``
+hang 58.9 to 60.0 ps after the mean of 498.0 ps, on the leaf nets
+``clknet_leaf_214_clk_regs`` and ``clknet_leaf_216_clk_regs``. The other
+1,325 clk port registers lie between -17.1 and +37.7 ps, and the 102
+``axil_clk`` port registers between -0.7 and +8.3 ps. In r07's routed
+database every port register group was within 31.5 ps, but its worst
+clock pin at TT had 61.1 ps of slew.
+
+The ECO stage (commits e19ebe9 and cc47571) now moves an ungated port
+register that hangs more than 40 ps from the mean to the nearest ungated
+leaf net of its tree whose sinks arrive within 10 ps of the mean, and sizes
+up the tree driver of any clock pin over 57 ps at TT. On r08's tree
+database the first step moved the eight flags to ``clknet_leaf_215_clk_regs``
+and ``clknet_leaf_219_clk_regs`` (worst port register +37.7 ps after it),
+and on r07's routed database the second took its worst clock pin from 61.1
+to 58.7 ps with five drivers. Both steps run before the ECO's repairs.
+
+Congestion after global routing is that of r07 to within 2% in the
+sweep channel and the north centre (``reports/congestion_regions.txt``).
+Detailed routing starts from ``5_1_global_route.odb`` in the next session.
+
+Not run in this record: detailed routing, the ECO stage, finish, the GDS,
+the own checks on the final database and the whole sign-off run.

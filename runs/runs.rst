@@ -27,8 +27,8 @@ r07   9db45ce   slot gates off the ready port,  detailed   +31.2     0         -
                 derived power grid, trunk rule  routing,   (+1.7     (0 at     (+7.4 at            router
                 at default width, hold at TT    ECO        at GR)    GR)       GR)                 count
                                                 stopped
-r08   2fb7f60   window banks 0.48 um apart      global     --        --        --        --        --      16,572 um2  --
-                                                route
+r08   2fb7f60   window banks 0.48 um apart      global     +1.8      0         +6.4      0         --      16,572 um2  154,622
+                                                route      (GR)                (GR)
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of r05 (``r05_routed.rst``, ``signoff.csv``) ended

@@ -21,7 +21,10 @@ edge.
 
 The whole sign-off run of record is still r05's (SIGNOFF FAIL, tree of
 commit cec73c2, `runs/signoff.csv`). Later runs have the flow's own figures
-and a `signoff run --only timing` on r06. The records are in `runs/`.
+and a `signoff run --only timing` on r06. Run r07's figures come from the
+sources of commit 9525dda (its stages to global routing from 9db45ce, which
+differs only in the router's reports), and r08's from commit 2fb7f60. The
+records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -54,10 +57,17 @@ lower bank's obstruction against the 72 nm of the spacing table. The ECO
 stage was stopped after its first routing pass, so r07 has no GDS.
 
 Run r08 starts from an empty build on commit 2fb7f60 with the banks 0.48 um
-apart (design review R26 to R29). It reached global routing in this
-session, and its tree needed 4,386 hold buffers where r07's needed 8,443.
-Detailed routing, the ECO stage, the GDS and the whole sign-off run of r08
-come next, and a clean `make signoff` is still to be run.
+apart (design review R26 to R29). It reached global routing with no
+overflow, setup +1.8 ps and hold +6.4 ps on the routes' estimate and
+154,622 cells, 12,147 of them hold buffers (r07: 10,345), so the hold
+cost is still open (`runs/r08_bank_gap.rst`). Its tree puts eight
+output-slot flags 60 ps after the mean clock arrival, where sign-off allows
+50 ps for port registers, and r07's routes left one clock pin at 61.1 ps of
+slew at TT against 60. The ECO stage now moves such port registers to a
+leaf near the mean and sizes up the drivers of clock pins near the slew
+limit, with smaller repair margins on extracted wires. Detailed routing,
+the ECO stage, the GDS and the whole sign-off run of r08 come next, and a
+clean `make signoff` is still to be run.
 
 Known weaknesses: the mutant draw leaves one survivor, the lost reset of
 `u_cost.sad_valid`, a one-cycle pulse that clears itself within the
