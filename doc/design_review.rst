@@ -115,9 +115,10 @@ R26    The floorplan check's bank gap test never ran     low       The gap is te
        tolerance accepted nine or eleven tracks
 R27    The integration notes gave the old lower edge     low       The notes give both edges with the run they hold for  ``doc/integration.rst``; macro stage of r08
        of the bank columns (72.8 um)
-R28    An M8 strap (156.33 to 158.33 um) lies over the   low       Read the grid stage of r08 for dropped or trimmed     grid stage of r08 (open); sign-off drc and ir of
-       gap, where the banks' own M5 straps may leave               stacks over the gap
-       only a sliver for the M5 to M8 stacks                                                                             r08 (open)
+R28    An M8 strap (156.33 to 158.33 um) lies over the   low       Read the grid stage of r08 for dropped or trimmed     grid stage of r08: pdngen removed 60 M4 to M5 via
+       gap, where the banks' own M5 straps may leave               stacks over the gap                                   arrays at the lower banks' top VDD stripe
+       only a sliver for the M5 to M8 stacks                                                                             (y = 155.752 um), the other stripes keep theirs;
+                                                                                                                         sign-off drc and ir of r08 (open)
 R29    Comments and the specification paragraph on the   low       The specification paragraph is rewritten; the flow    none
        gap read as run history                                     setting's comment waits for the next change to
                                                                    ``flow/settings.tcl``, since any edit there reruns
