@@ -209,5 +209,23 @@ From commit 8e53d86 the ECO repairs to 5% inside the limits and 3 ps of
 hold, because on extracted wires the flow's counts agree with sign-off's
 (r06: 33 slew pins by both).
 
+The ECO of commit cc47571 was run once more on r07's routed database up to
+the point where it legalizes and routes, as a dry run of its new steps::
+
+    eco: 1333 clk port registers from -19.5 to +31.5 ps of the mean 412.1 ps at ss
+    eco: 102 axil_clk port registers from -0.1 to +14.9 ps of the mean 447.4 ps at ss
+    eco: 0 port registers moved to other leaf nets
+    eco: clock pins up to 61.1 ps at tt, 2 drivers over 57 ps
+    eco: clock pins up to 57.3 ps at tt, 1 drivers over 57 ps
+    eco: 5 clock drivers sized up
+    [INFO RSZ-0038] Inserted 47 buffers in 39 nets.
+    [INFO RSZ-0046] Found 291 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 240 hold buffers.
+    dry run after repair: setup WNS 31.2 ps TNS 0 ps, hold WNS 3.0 ps TNS 0 ps
+    dry run after repair: 0 slew and 0 capacitance violations
+
+The new margins halve the ECO's new cells (287 against 586). Its routing
+was not run.
+
 Not run on r07: the ECO's later passes, finish, the GDS, the whole
 sign-off run and the own checks on a final database.
