@@ -14,7 +14,7 @@ CHECKED_DB   ?= $(PLACED_DB)
 
 .PHONY: all test ci ci-checks lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
         early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack clock-report check-cases clean \
-        cts route eco final signoff signoff-checks scan-shift-check views
+        cts route eco final signoff signoff-checks scan-shift-check views port-timing
 
 all: place
 
@@ -136,6 +136,7 @@ signoff: final
 	$(SIGNOFF) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory port-timing || status=1; \
 	exit $$status
 
 signoff-checks: final
@@ -215,6 +216,31 @@ $(VIEWS)/manifest.txt: $(addprefix $(VIEWS)/,$(VIEW_FILES)) flow/views_check.tcl
 	$(call views_check,func)
 	$(call views_check,shift)
 	bash flow/views_manifest.sh $(VIEWS) $(DPE_RUN) $(VIEW_FILES)
+
+# Port timing of the views' timing models beside the block's own timing
+# At each corner one session as the model was written, without derating,
+# uncertainty or input drivers, where model and timing must agree, and one
+# with the mode's constraints as sign-off reads them. The six sessions run
+# side by side on one thread each.
+PORT_TIMING := build/checks/port_timing
+
+port-timing: $(VIEWS)/manifest.txt
+	@mkdir -p build/checks $(VIEW_LOGS)
+	@failed=0; pids=; \
+	for corner in SS TT FF; do for derated in 0 1; do \
+	    DPE_DB=$(FLOW_BUILD)/6_final.odb DPE_SPEF=$(FLOW_BUILD)/6_final.spef DPE_VIEWS=$(VIEWS) DPE_CORNER=$$corner \
+	        DPE_DERATED=$$derated DPE_REPORT=$(PORT_TIMING)_$${corner}_$$derated.txt FLOW_HOME=$(FLOW_HOME) \
+	        openroad -no_init -exit -threads 1 scripts/port_timing.tcl > $(VIEW_LOGS)/port_timing_$${corner}_$$derated.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in SS TT FF; do for derated in 0 1; do \
+	    log=$(VIEW_LOGS)/port_timing_$${corner}_$$derated.log; \
+	    grep -q '^port_timing: report in' $$log || { grep '^port_timing: FAIL' $$log || tail -20 $$log; failed=1; }; \
+	    cat $(PORT_TIMING)_$${corner}_$$derated.txt 2>/dev/null; echo; \
+	done; done > $(PORT_TIMING).txt; \
+	cat $(PORT_TIMING).txt; \
+	exit $$failed
 
 clean:
 	rm -rf build/*
