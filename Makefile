@@ -127,16 +127,18 @@ clock-report:
 	@cat $(CLOCK_REPORT).txt
 
 # Sign-off of the routed level
-# The whole command first, then the own checks on the final database, then
-# the hand-off views. Each step runs even when an earlier one fails, and the
-# target fails if any of them did. The whole run writes its figures to
-# runs/signoff.csv, which is then committed with the run's record.
+# The own checks on the final database, the hand-off views and the port
+# timing report come first, since together they take under an hour, and the
+# whole command, which takes about three, comes last. Each step runs even
+# when an earlier one fails, and the target fails if any of them did. The
+# whole run writes its figures to runs/signoff.csv, which is then committed
+# with the run's record.
 signoff: final
 	@status=0; \
-	$(SIGNOFF) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory port-timing || status=1; \
+	$(SIGNOFF) --record || status=1; \
 	exit $$status
 
 signoff-checks: final

@@ -86,7 +86,7 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: lint, model check, four-state reset check, bench, mutants and coverage through `signoff`, flow through placement and stitching, floorplan check, early sign-off |
-| `make signoff` | the level from synthesis to GDS, the whole `signoff run --record`, the own checks on the final database (scan shift, reset on gates, SLVT share, utilization, cell classes, clock report, power sources, cache-to-lane slack), the hand-off views and the port timing report |
+| `make signoff` | the level from synthesis to GDS, the own checks on the final database (scan shift, reset on gates, SLVT share, utilization, cell classes, clock report, power sources, cache-to-lane slack), the hand-off views, the port timing report and last the whole `signoff run --record` |
 | `make views` | hand-off views from the final database into `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, a flat SDC for each mode and a manifest |
 | `make port-timing` | one input and one output of each interface: the budget, the views' Liberty arcs and the block's own slack at each corner, in `build/checks/port_timing.txt` |
 | `make place`, `cts`, `route`, `eco`, `final` | the flow up to each stage |
