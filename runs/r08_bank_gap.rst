@@ -90,7 +90,94 @@ to 58.7 ps with five drivers. Both steps run before the ECO's repairs.
 
 Congestion after global routing is that of r07 to within 2% in the
 sweep channel and the north centre (``reports/congestion_regions.txt``).
-Detailed routing starts from ``5_1_global_route.odb`` in the next session.
+Detailed routing
+----------------
 
-Not run in this record: detailed routing, the ECO stage, finish, the GDS,
-the own checks on the final database and the whole sign-off run.
+Detailed routing started from ``5_1_global_route.odb`` with the sources of
+commit 519304b, whose stage inputs up to this stage are those of 2fb7f60,
+on 14 threads with nothing else on the machine. It ran to its own end in
+2 h 31 min and left no violation (``logs/detail_route.log``)::
+
+    pass  kind       r07 violations  r08 violations
+    0     optimize   33,641          34,128
+    1     optimize    4,863           4,850
+    2     optimize    3,647           3,923
+    3     optimize      111             144
+    4     optimize       24               8
+    5     guides          2               3
+    6     guides          2               3
+    7     stubborn        2               0
+
+    [INFO DRT-0267] cpu time = 30:49:17, elapsed time = 02:31:26, memory = 42138.88 (MB), peak = 47751.85 (MB)
+
+The three violations left after pass 6 (a short on M2, a cut spacing on V3
+and a spacing on M3, all on sweep nets near (150, 20) um between the inner
+state macros, ``scripts/drc_summary.py`` on ``route_drc.rpt-6.rpt``) went
+in the stubborn-tiles pass. r07's two violations at the abutted banks did
+not occur.
+
+ECO stage
+---------
+
+Extraction and the ECO stage ran on commit 519304b's ``flow/eco.tcl``,
+the first full use of its port-register and clock-slew steps
+(``logs/eco.log``)::
+
+    routed, extracted: setup WNS 51.7 ps TNS 0 ps, hold WNS -19.2 ps TNS -238 ps
+    routed, extracted: 1 slew and 7 capacitance violations
+    eco: 1333 clk port registers from -16.1 to +52.5 ps of the mean 451.3 ps at ss
+    eco: 102 axil_clk port registers from -0.5 to +12.9 ps of the mean 492.9 ps at ss
+    eco: 8 port registers moved to other leaf nets
+    eco: clock pins up to 59.6 ps at tt, 1 drivers over 57 ps
+    eco: clock pins up to 55.2 ps at tt, 0 drivers over 57 ps
+    eco: 2 clock drivers sized up
+    [INFO RSZ-0038] Inserted 56 buffers in 46 nets.
+    [INFO RSZ-0046] Found 178 endpoints with hold violations.
+        final |       0 |     135 |            0 |    +0.0% |   3.077 |   0.000 | u_fetch/line_bottom[119]$_DFF_P_/D
+    eco: 409 cells added or changed, 0 removed
+    eco: wires of 2436 nets taken off
+
+The eight moved registers are the output-slot flags ``u_out/occupied[0..7]``,
+which the routes put 51.8 to 52.5 ps after the mean against the 50 ps that
+sign-off allows. Legalization moved 404 cells, at most 35.8 um. The router
+then computed pin access for every pin (``#stdCellPinNoAp = 0``) and
+stopped 9 minutes into its first pass, at 20% of it with no violation
+counted::
+
+    [ERROR DRT-1231] Pin u_stepper/operand_base\[56\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 389 DRT-1231
+
+So r08 has no ECO database, no GDS and no final views yet. What was read
+and run to find the cause, on the state of the stage just before the
+router (saved by a copy of ``flow/eco.tcl`` that stops there):
+
+- The flop is not one that the ECO touched. It has the same master, place
+  and neighbours as in the routed database, and the wires of all five of
+  its signal nets are kept.
+- The pin access step, run alone on that state, gives every signal pin of
+  the level a preferred access point, this pin at (0.225, 0.045) um in the
+  cell on M1, the same as in the routed database.
+- The router alone on that state stops with the same error at the same pin,
+  with its own pin access and with ``-no_pin_access`` on the points just
+  computed, so the stop repeats and does not come from pin access.
+- The pin ``SE`` of ``SDFHx1`` has an M2 shape across the cell, here from
+  x = 262.327 to 263.345 um. The routed database reaches it from the east
+  on M2: the wire of ``net4218`` (the scan enable of 52 stepper flops)
+  runs from x = 263.313 um into the pin, and the router split it at
+  x = 263.340 um. That is gcell 462 of 570 nm, and so a boundary of the
+  first pass's workers of seven gcells. The worker east of it holds 5 nm
+  of the pin and the wire that ends on it, and not the pin's access point.
+  The message comes from the router's net setup of a worker
+  (``initNet_term``), which finds no access point of the pin in the
+  worker.
+
+In the first routing of a level no wire exists yet, and later passes work
+only where violations are. The ECO's router makes a first pass over every
+worker with the kept wires in place, which is where a wire that ends on
+such a sliver of a pin meets it. r07's ECO, on the same cells, passed its
+first pass. The remedy still to be proven is to take off, besides the
+changed nets, the wires of every net on a pin that a first-pass worker
+boundary crosses; a trial of that on the saved state takes off the wires
+of 28,909 nets for 39,920 such pins and was still running when this record
+was written.
+

@@ -27,8 +27,10 @@ r07   9db45ce   slot gates off the ready port,  detailed   +31.2     0         -
                 derived power grid, trunk rule  routing,   (+1.7     (0 at     (+7.4 at            router
                 at default width, hold at TT    ECO        at GR)    GR)       GR)                 count
                                                 stopped
-r08   2fb7f60   window banks 0.48 um apart      global     +1.8      0         +6.4      0         --      16,572 um2  154,622
-                                                route      (GR)                (GR)
+r08   2fb7f60   window banks 0.48 um apart      detailed   +51.7     0         -19.2     0         0       16,572 um2  154,622
+                                                routing,   (+1.8     (0 at     (+6.4 at            router
+                                                ECO        at GR)    GR)       GR)                 count
+                                                stopped
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of r05 (``r05_routed.rst``, ``signoff.csv``) ended
@@ -39,6 +41,6 @@ item. Its slack figures are setup -24.6 ps and hold -22.7 ps, both at SS.
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``. The DRC
-column of r05 to r07 is the router's own count after its last pass, and their
-timing is extracted (r07 before its ECO), with the global-route figures in brackets. Cell area is that of synthesis.
+column of r05 to r08 is the router's own count after its last pass, and their
+timing is extracted (r07 and r08 before their ECO), with the global-route figures in brackets. Cell area is that of synthesis.
 Cells are counted at the last stage reached, taps left out.

@@ -23,16 +23,17 @@ The whole sign-off run of record is still r05's (SIGNOFF FAIL, tree of
 commit cec73c2, `runs/signoff.csv`). Later runs have the flow's own figures
 and a `signoff run --only timing` on r06. Run r07's figures come from the
 sources of commit 9525dda (its stages to global routing from 9db45ce, which
-differs only in the router's reports), and r08's from commit 2fb7f60. The
-records are in `runs/`.
+differs only in the router's reports), and r08's from commit 2fb7f60 (its
+routing and ECO on 519304b, whose stage inputs up to routing are the same).
+The records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, no violation | r05 sign-off -24.6 ps; r06 sign-off timing +20.6 ps; r07 routed and extracted +31.2 ps | r05, r06, r07 |
-| hold at SS, TT and FF, both modes | no violation | r05 sign-off -22.7 ps; r06 sign-off timing -5.7 ps at one FF end; r07 routed -39.1 ps before its ECO | r05, r06, r07 |
-| clock slew at TT | 60 ps | r05 92.2 ps, r06 90.5 ps at two feature-pipe pins; r07 has leaf buffers for far pins | r05, r06 |
-| slew, capacitance | 320 ps, 23.04 fF | r05 299 and 37 pins; r06 33 and 1; r07 routed 2 and 4 | r05, r06, r07 |
-| detailed routing | no violation | r05 7,042 after two passes; r07 2 after 64 passes, at the abutted banks (fixed in r08) | r05, r07 |
+| setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, no violation | r05 sign-off -24.6 ps; r06 sign-off timing +20.6 ps; r07 routed and extracted +31.2 ps; r08 +51.7 ps | r05, r06, r07, r08 |
+| hold at SS, TT and FF, both modes | no violation | r05 sign-off -22.7 ps; r06 sign-off timing -5.7 ps at one FF end; routed before the ECO, r07 -39.1 ps and r08 -19.2 ps | r05, r06, r07, r08 |
+| clock slew at TT | 60 ps | r05 92.2 ps, r06 90.5 ps at two feature-pipe pins; routed with leaf buffers for far pins, r07 61.1 ps and r08 59.6 ps | r05, r06, r07, r08 |
+| slew, capacitance | 320 ps, 23.04 fF | r05 299 and 37 pins; r06 33 and 1; routed, r07 2 and 4, r08 1 and 7 | r05, r06, r07, r08 |
+| detailed routing | no violation | r05 7,042 after two passes; r07 2 after 64 passes, at the abutted banks; r08 0 after 8 passes | r05, r07, r08 |
 | static IR drop per rail | 3% | r05 9.08% VDD, 9.83% VSS; r07 grid 2.00% and 2.78% by OpenROAD's solver | r05, r07 diagnostic |
 | throughput, one plane of four views | 522.2 cycles | 514.5 | bench `workload` |
 | feature bus latency | exactly 2 | 2 | bench `feature` |
@@ -57,17 +58,20 @@ lower bank's obstruction against the 72 nm of the spacing table. The ECO
 stage was stopped after its first routing pass, so r07 has no GDS.
 
 Run r08 starts from an empty build on commit 2fb7f60 with the banks 0.48 um
-apart (design review R26 to R29). It reached global routing with no
-overflow, setup +1.8 ps and hold +6.4 ps on the routes' estimate and
-154,622 cells, 12,147 of them hold buffers (r07: 10,345), so the hold
-cost is still open (`runs/r08_bank_gap.rst`). Its tree puts eight
-output-slot flags 60 ps after the mean clock arrival, where sign-off allows
-50 ps for port registers, and r07's routes left one clock pin at 61.1 ps of
-slew at TT against 60. The ECO stage now moves such port registers to a
-leaf near the mean and sizes up the drivers of clock pins near the slew
-limit, with smaller repair margins on extracted wires. Detailed routing,
-the ECO stage, the GDS and the whole sign-off run of r08 come next, and a
-clean `make signoff` is still to be run.
+apart (design review R26 to R29). Its router ran to its own end in 2 h 31
+min and left no violation, and on the extracted routes setup is +51.7 ps
+and hold -19.2 ps before the ECO. It has 154,622 cells, 12,147 of them
+hold buffers (r07: 10,345), so the hold cost is still open. The ECO stage
+moved the eight output-slot flags that hung 52.5 ps after the mean clock
+arrival (sign-off allows 50), sized two clock drivers (worst clock pin
+59.6 to 55.2 ps at TT), and added 56 repair and 135 hold buffers (hold
++3.1 ps on its estimate). Its router then stopped in the first pass with
+`DRT-1231` on a scan-enable pin of a flop that the ECO had not touched:
+a kept wire ends on the 5 nm of the pin's M2 shape that lie across a
+boundary of the first pass's workers, where the pin has no access point
+(`runs/r08_bank_gap.rst`). The remedy, taking off the wires of the nets
+on such pins, is not yet proven. So r08 has no GDS yet, and the whole sign-off
+run and a clean `make signoff` are still to be run.
 
 Known weaknesses: the mutant draw leaves one survivor, the lost reset of
 `u_cost.sad_valid`, a one-cycle pulse that clears itself within the
