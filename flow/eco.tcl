@@ -363,15 +363,56 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added or changed, [dict size $before] removed"
 
-# Wires of the touched nets are taken off, and the router connects them
-# again beside the kept wiring. With eco_reroute_all set, every signal wire
-# goes and the level is routed again from its global routes.
+# Nets on pins that a boundary of the router's first-pass workers crosses
+# The router's first pass here goes over every worker with the kept wires
+# in place. A kept wire that reaches a pin from across such a boundary
+# leaves the neighbouring worker with a sliver of the pin and the end of
+# the wire, but not the pin's access point, and the router stops
+# (DRT-1231). In r08 it stopped so at u_stepper/operand_base[56]/SE, whose
+# M2 shape ran 5 nm over gcell 462's edge, where net4218's wire ended. Those
+# nets are taken off too and routed again from their access points. The
+# first pass's workers are seven gcells square from the grid's origin (the
+# router's default schedule), and a pin counts by its bounding box.
+set gcell_grid [$block getGCellGrid]
+set worker_x [expr {7 * ([lindex [$gcell_grid getGridX] 1] - [lindex [$gcell_grid getGridX] 0])}]
+set worker_y [expr {7 * ([lindex [$gcell_grid getGridY] 1] - [lindex [$gcell_grid getGridY] 0])}]
+if {$worker_x <= 0 || $worker_y <= 0} {
+    error "the gcell grid gives workers of $worker_x by $worker_y"
+}
+proc crosses_boundary {low high pitch} {
+    set boundary [expr {int(ceil(double($low) / $pitch)) * $pitch}]
+    return [expr {$boundary <= $high}]
+}
+set boundary_nets [dict create]
+set boundary_pins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[crosses_boundary [$box xMin] [$box xMax] $worker_x] || [crosses_boundary [$box yMin] [$box yMax] $worker_y]} {
+            dict set boundary_nets $net 1
+            incr boundary_pins
+        }
+    }
+}
+puts "eco: $boundary_pins pins on [dict size $boundary_nets] nets cross a first-pass worker boundary"
+
+# Wires of the touched nets and of the nets above are taken off, and the
+# router connects them again beside the kept wiring. With eco_reroute_all
+# set, every signal wire goes and the level is routed again from its global
+# routes.
 set unwired 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {!$eco_reroute_all && ![dict exists $touched $net]} {
+    if {!$eco_reroute_all && ![dict exists $touched $net] && ![dict exists $boundary_nets $net]} {
         continue
     }
     set wire [$net getWire]
