@@ -175,9 +175,9 @@ In the first routing of a level no wire exists yet, and later passes work
 only where violations are. The ECO's router makes a first pass over every
 worker with the kept wires in place, which is where a wire that ends on
 such a sliver of a pin meets it. r07's ECO, on the same cells, passed its
-first pass. The remedy still to be proven is to take off, besides the
-changed nets, the wires of every net on a pin that a first-pass worker
-boundary crosses; a trial of that on the saved state takes off the wires
-of 28,909 nets for 39,920 such pins and was still running when this record
-was written.
+first pass. The ECO stage now takes off, besides the changed nets, the wires of every
+net on a pin that a first-pass worker boundary crosses (commit cb17c77).
+On the saved state that is 39,920 pins on 28,909 nets. The stage was
+started again with it from the routed database; its result is not in this
+record yet.
 

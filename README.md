@@ -69,8 +69,9 @@ arrival (sign-off allows 50), sized two clock drivers (worst clock pin
 `DRT-1231` on a scan-enable pin of a flop that the ECO had not touched:
 a kept wire ends on the 5 nm of the pin's M2 shape that lie across a
 boundary of the first pass's workers, where the pin has no access point
-(`runs/r08_bank_gap.rst`). The remedy, taking off the wires of the nets
-on such pins, is not yet proven. So r08 has no GDS yet, and the whole sign-off
+(`runs/r08_bank_gap.rst`). The ECO stage now also takes off the wires of
+the nets on such pins, about 29,000, and its run on r08 is not yet
+finished. So r08 has no GDS yet, and the whole sign-off
 run and a clean `make signoff` are still to be run.
 
 Known weaknesses: the mutant draw leaves one survivor, the lost reset of
