@@ -177,7 +177,13 @@ worker with the kept wires in place, which is where a wire that ends on
 such a sliver of a pin meets it. r07's ECO, on the same cells, passed its
 first pass. The ECO stage now takes off, besides the changed nets, the wires of every
 net on a pin that a first-pass worker boundary crosses (commit cb17c77).
-On the saved state that is 39,920 pins on 28,909 nets. The stage was
-started again with it from the routed database; its result is not in this
-record yet.
+The stage was started again with it from the routed database, with the
+same repair as before::
+
+    eco: 409 cells added or changed, 0 removed
+    eco: 39920 pins on 29216 nets cross a first-pass worker boundary
+    eco: wires of 31345 nets taken off
+
+Its router passed the point of the earlier stop; the rest of its result is
+not in this record yet.
 
