@@ -273,8 +273,9 @@ covers only the short way between the pins and their stage.
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after placement in r05
-and kept in r06. The first two flops of each reset synchronizer are left
+The block has 16 scan chains, stitched by location after placement. The
+figures here are those of r08 (``reports/scan_chains.txt``), the same
+counts as in r05. The first two flops of each reset synchronizer are left
 out, and all other registers are on the chains, 19,494 scan flops in all.
 
 ============  ===============  =================================  ===============
@@ -296,8 +297,8 @@ pins, with the edges aligned as in functional use. Capture runs at
 functional speed, which the functional mode covers. In shift mode each port
 has 30% of the 10 ns period, 3 ns, outside the block.
 
-The pass-through registers are on the core chains (chain 0 starts at
-``u_feature/stage1_data[2]``), so while ``scan_en`` is high ``feat_out``
+The pass-through registers are on the core chains (chain 0 of r08 starts at
+``u_feature/stage1_data[0]``), so while ``scan_en`` is high ``feat_out``
 carries shift data, not the feature bus.
 
 The shift check simulates a pattern through each of the 16 chains of the
