@@ -127,18 +127,25 @@ clock-report:
 	@cat $(CLOCK_REPORT).txt
 
 # Sign-off of the routed level
-# The own checks on the final database, the hand-off views and the port
-# timing report come first, since together they take under an hour, and the
-# whole command, which takes about three, comes last. Each step runs even
-# when an earlier one fails, and the target fails if any of them did. The
-# whole run writes its figures to runs/signoff.csv, which is then committed
-# with the run's record.
+# The whole command, which takes about three hours on 14 jobs and two on 12
+# of this machine's cores, starts first, and the own checks on the final
+# database, the hand-off views and the port timing report run beside it on
+# CORES threads (the port timing on six single threads), so that the sum
+# SIGNOFF_JOBS + CORES must fit the machine. The whole run's lines go to
+# build/logs/signoff_run.log and are shown at its end. Each step runs even
+# when another fails, and the target fails if any of them did. The whole
+# run writes its figures to runs/signoff.csv, which is then committed with
+# the run's record.
 signoff: final
+	@mkdir -p build/logs
 	@status=0; \
+	echo "signoff: whole run started, its lines in build/logs/signoff_run.log"; \
+	$(SIGNOFF) --record > build/logs/signoff_run.log 2>&1 & whole=$$!; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory port-timing || status=1; \
-	$(SIGNOFF) --record || status=1; \
+	wait $$whole || status=1; \
+	cat build/logs/signoff_run.log; \
 	exit $$status
 
 signoff-checks: final

@@ -91,7 +91,7 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: lint, model check, four-state reset check, bench, mutants and coverage through `signoff`, flow through placement and stitching, floorplan check, early sign-off |
-| `make signoff` | the level from synthesis to GDS, the own checks on the final database (scan shift, reset on gates, SLVT share, utilization, cell classes, clock report, power sources, cache-to-lane slack), the hand-off views, the port timing report and last the whole `signoff run --record` |
+| `make signoff` | the level from synthesis to GDS, then the whole `signoff run --record` and beside it the own checks on the final database (scan shift, reset on gates, SLVT share, utilization, cell classes, clock report, power sources, cache-to-lane slack), the hand-off views and the port timing report |
 | `make views` | hand-off views from the final database into `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, a flat SDC for each mode and a manifest |
 | `make port-timing` | one input and one output of each interface: the budget, the views' Liberty arcs and the block's own slack at each corner, in `build/checks/port_timing.txt` |
 | `make place`, `cts`, `route`, `eco`, `final` | the flow up to each stage |
@@ -104,7 +104,9 @@ in runs r07 and r08) and `SIGNOFF_JOBS` that of `signoff`; the router
 always takes 14. A full build takes about seven hours with the ECO and a
 whole sign-off run about three, so `make signoff` is resumed across
 sessions from its saved stages. CI runs `make test CORES=8 SIGNOFF_JOBS=6`
-and took 23.8 minutes on the last landing (aim 20, limit 25).
+and took 14.8 minutes in a clean clone with an empty HOME on commit
+e108a61 (aim 20, limit 25). `make signoff CORES=2 SIGNOFF_JOBS=12` fits
+the 15 cores.
 
 ## Layout of the repository
 
