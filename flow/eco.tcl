@@ -363,56 +363,29 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added or changed, [dict size $before] removed"
 
-# Nets on pins that a boundary of the router's first-pass workers crosses
-# The router's first pass here goes over every worker with the kept wires
-# in place. A kept wire that reaches a pin from across such a boundary
-# leaves the neighbouring worker with a sliver of the pin and the end of
-# the wire, but not the pin's access point, and the router stops
-# (DRT-1231). In r08 it stopped so at u_stepper/operand_base[56]/SE, whose
-# M2 shape ran 5 nm over gcell 462's edge, where net4218's wire ended. Those
-# nets are taken off too and routed again from their access points. The
-# first pass's workers are seven gcells square from the grid's origin (the
-# router's default schedule), and a pin counts by its bounding box.
-set gcell_grid [$block getGCellGrid]
-set worker_x [expr {7 * ([lindex [$gcell_grid getGridX] 1] - [lindex [$gcell_grid getGridX] 0])}]
-set worker_y [expr {7 * ([lindex [$gcell_grid getGridY] 1] - [lindex [$gcell_grid getGridY] 0])}]
-if {$worker_x <= 0 || $worker_y <= 0} {
-    error "the gcell grid gives workers of $worker_x by $worker_y"
-}
-proc crosses_boundary {low high pitch} {
-    set boundary [expr {int(ceil(double($low) / $pitch)) * $pitch}]
-    return [expr {$boundary <= $high}]
-}
-set boundary_nets [dict create]
-set boundary_pins 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set box [$iterm getBBox]
-        if {[crosses_boundary [$box xMin] [$box xMax] $worker_x] || [crosses_boundary [$box yMin] [$box yMax] $worker_y]} {
-            dict set boundary_nets $net 1
-            incr boundary_pins
-        }
-    }
-}
-puts "eco: $boundary_pins pins on [dict size $boundary_nets] nets cross a first-pass worker boundary"
-
-# Wires of the touched nets and of the nets above are taken off, and the
-# router connects them again beside the kept wiring. With eco_reroute_all
-# set, every signal wire goes and the level is routed again from its global
-# routes.
+# Wires taken off
+# Every signal wire is taken off, and the router connects the level again
+# from its global routes, which global_route -end_incremental has renewed
+# for the changed nets. Kept wires stopped the router twice (DRT-1231): a
+# kept wire that ends on the part of a pin beyond a worker's edge leaves
+# that worker with the pin but not its access point. In r08 the first pass
+# stopped at u_stepper/operand_base[56]/SE, 5 nm over gcell 462's edge, and
+# with the nets on pins across the first pass's worker edges taken off, r09
+# stopped at the start of the third pass at the D pin of
+# u_regs/view_bank[2].entry_bank[7].byte_bank[0].delta_byte[6], 22 nm over
+# gcell 408's edge, which is an edge of that pass's workers and not of the
+# first's. The router moves its workers' edges over the gcell grid from pass
+# to pass, so any gcell edge can split a pin. On r09's routed database
+# 121,829 of the 155,827 routed nets have a pin across a gcell edge, and the
+# partial form's first pass left more violations (49,056) than the level's
+# first routing (34,128), so keeping the other wires saves no time. The
+# stage therefore routes the whole level again whatever eco_reroute_all in
+# settings.tcl says; that setting goes at the next change of settings.tcl,
+# which redoes every stage. The touched nets are still counted above for
+# the log.
 set unwired 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {!$eco_reroute_all && ![dict exists $touched $net] && ![dict exists $boundary_nets $net]} {
         continue
     }
     set wire [$net getWire]
@@ -421,7 +394,7 @@ foreach net [$block getNets] {
         incr unwired
     }
 }
-puts "eco: wires of $unwired nets taken off"
+puts "eco: wires of $unwired nets taken off, [dict size $touched] of them on changed cells"
 
 global_connect
 check_supplies
