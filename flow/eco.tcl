@@ -14,19 +14,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_constraints $::env(DPE_SDC)
-set_propagated_clock [all_clocks]
-
 # Parasitics extracted from the routed wires in a session of their own,
 # read for each corner as in the final report. Nets that the repair changes
 # are estimated from their placement: estimates from their new global routes
 # stopped with RSZ-0074 (a route that reached 3 of a net's 4 pins).
+# The parasitics go in ahead of the SDC, because at_mean_arrival picks the
+# reference register of the port delays from the clock arrivals at the time
+# the SDC is read. Read the other way round on r09's routed database, it
+# picked u_fetch/line_bottom[318], whose clock arrives 11.3 ps after that of
+# the register that sign-off picks at SS, and the ECO read the hold of
+# scan_in[2] to u_fetch/line_top[67]/SI as -19.2 ps where sign-off reads
+# -30.6 ps.
 set spef $build_dir/5_2_detail_route.spef
 foreach scene {ss tt ff} {
     read_spef -corner $scene $spef
 }
 est::set_parasitics_src placement
+
+set ::clock_tree_built 1
+read_constraints $::env(DPE_SDC)
+set_propagated_clock [all_clocks]
 
 proc electrical_summary {stage} {
     # The fanout count is left out: with no fanout limit set, it crashes.
@@ -296,16 +303,31 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # Hold ends that repair_timing leaves
 # In run r06 it left the scan input to a fetch line's first scan flop at
 # -7.5 ps, and sign-off read -5.7 ps at FF. A buffer in front of the load pin
-# mends such ends; each round measures again.
+# mends such ends; each round measures again. Ends fed from an input port
+# need port_hold_margin besides: sign-off picks the reference register of
+# the port delays at each corner alone, and the register picked here over
+# all three corners can arrive later (11.3 ps at SS on r09's routes), which
+# makes the port's data look later and its hold better than sign-off's.
+# Each search's path ends are read at once, since they do not outlive the
+# next search or netlist change (a path end read after a second search
+# crashed the session).
+set port_hold_margin 15.0
+proc hold_end_pins {args} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 {*}$args] {
+        lappend pins [get_property $end endpoint]
+    }
+    return $pins
+}
 set hold_buffers 0
 for {set round 0} {$round < 3} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0]
-    if {![llength $ends]} break
+    set end_pins [hold_end_pins -slack_max 0.0]
+    lappend end_pins {*}[hold_end_pins -from [all_inputs] -slack_max $port_hold_margin]
+    if {![llength $end_pins]} break
     # Pins and cells are kept, not path ends, since a path end does not
     # outlive the next netlist change. Ports have no cell and are left out.
     set loads [dict create]
-    foreach end $ends {
-        set pin [get_property $end endpoint]
+    foreach pin $end_pins {
         set iterm [sta::sta_to_db_pin $pin]
         # A buffer adds about 15 ps at SS, so an end without that much
         # setup slack to spare is left to the report.
