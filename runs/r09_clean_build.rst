@@ -58,3 +58,95 @@ The extracted routes and the ECO's repair steps gave r08's lines again
     eco: 409 cells added or changed, 0 removed
     eco: 39920 pins on 29216 nets cross a first-pass worker boundary
     eco: wires of 31345 nets taken off
+
+The router ran pin access and then its passes over the level with the
+wires of the other 124,482 nets kept. Its first pass left more violations
+than the level's first routing, and it stopped at the start of the third
+pass (``logs/eco.log``)::
+
+    [INFO DRT-0199]   Number of violations = 49056.
+    [INFO DRT-0267] cpu time = 05:23:06, elapsed time = 00:25:30, memory = 44969.95 (MB), peak = 47738.74 (MB)
+    [INFO DRT-0199]   Number of violations = 3441.
+    [INFO DRT-0267] cpu time = 05:50:35, elapsed time = 00:28:32, memory = 43972.11 (MB), peak = 47755.64 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_regs/view_bank\[2\].entry_bank\[7\].byte_bank\[0\].delta_byte\[6\]$_DFF_P_/D does not have access point
+    Error: eco.tcl, 430 DRT-1231
+
+Read on the routed database: the pin ``D`` of this ``SDFHx1`` has an M2
+shape from x = 232.538 to 232.690 um, and its preferred access point is at
+x = 232.569 um. The gcell edge at x = 232.560 um (gcell 408 of 570 nm)
+splits it, with 22 nm of the pin west of the edge and the access point
+east of it. Gcell 408 is not an edge of the first pass's workers (408 is
+not a multiple of seven), so the third pass's workers have other edges than
+the first's, and the criterion of commit cb17c77, which looked only at the
+first pass's edges, missed this pin. Counted on the routed database, 39,892
+pins on 29,192 nets cross an edge of the first pass's workers, and 231,200
+pins on 121,829 of the 155,827 routed nets cross some gcell edge. Taking
+off every net that any worker edge can split thus leaves about a fifth of
+the wiring in place, and with 31,345 nets off the first pass already took
+as long as the level's first routing and left more violations. The ECO
+stage therefore now routes the whole level again from its global routes
+(commit 5396a1f), as r06's did. That form cannot meet a kept wire, and its
+router is the one that left no violation here after eight passes. It was
+not run in this session: the machine ran the whole sign-off run below
+instead, and the two do not fit in memory side by side.
+
+Whole sign-off run on the routed level
+--------------------------------------
+
+With the ECO stage stopped, the routed database went through the finish
+stage alone (fill, extraction, GDS, 8 minutes) in a copy of the build
+folder, as if its ECO had changed nothing, and the whole sign-off run
+judged that copy (``signoff run signoff/rhinestone_dpe.toml -j 14 -D
+flow=COPY --out build/signoff/r09_noeco``, not recorded). It is the first
+whole run since r05's, and the first on the derived power grid and the
+rerouted level. Its verdicts, in the order given::
+
+    PASS  design, bench, coverage, size, structure, equiv, mutants, gatesim,
+          placement, rtl, power, parasitics, corners, exceptions,
+          constrained, sdc, crossings, macros
+    N/A   frozen, rebuilt, antenna
+    FAIL  drc          only the r05 rows of signoff/pending, under which nothing fails now
+    FAIL  ir           only the r05 rows, under which nothing fails now
+    FAIL  clocks       port_skew/func/SS/clk: 0.052481 ns (at most 0.05), u_out/occupied[7]$_SDFF_PN0_/CLK
+                       at 0.5038, mean 0.4513; 8 of 1343 port registers over; and the r05 row for clock slew
+    FAIL  slack        hold/func/SS: -0.030603 ns, scan_in[2] to u_fetch/line_top[67]$_DFF_P_/SI; 5 of 41640
+                       hold/func/TT: -0.018696 ns, same end; 18 of 41640
+                       hold/func/FF: -0.013647 ns, same end; 83 of 41640
+                       (the same in shift mode); setup passes, and the r05 setup row is stale
+    OPEN  electrical   slew/func/SS: 1 pin, output738/A 0.3263 ns (at most 0.32)
+                       capacitance: 6 pins at SS and TT, 7 at FF, worst u_fetch/_39320_/Y 25.12 fF at FF
+
+So the layout itself is clean in DRC (the deck on 160 of 800 windows) and
+meets the static IR drop limit of 3% on both rails from the bump points,
+and the misses left are the ones that the ECO stage exists for: the eight
+output-slot flags 52.5 ps from the mean arrival, hold, one slew and seven
+capacitance misses. The clock slew at TT passes without the ECO's driver
+sizing. Power and drop rest on the SRAMs' stated powers and typical views
+and are estimates.
+
+The hold miss at ``scan_in[2]`` is larger in sign-off than in the ECO's own
+reading (-30.6 against -19.2 ps at SS). Both time the port's data from the
+clock pin of a reference register that ``at_mean_arrival`` picks as the
+one nearest the mean arrival. The ECO session read its SDC before the
+SPEF, so it picked ``u_fetch/line_bottom[318]`` on placement estimates,
+whose early clock arrives at 432.0 ps; sign-off, at SS alone on the
+extracted routes, picked ``u_cost/column_bank[10].history[36]`` at
+420.7 ps, 11.3 ps earlier. The ECO now reads the SPEF first (hold read
+-28.3 ps at the start, against sign-off's -30.6) and buffers every hold
+end fed from an input port to 15 ps over its own reading (commit b6309ff).
+Tried on r09's routed database up to its router, that took 60 buffers in
+front of load pins besides the 135 of ``repair_timing``, and left hold
++3.1 ps and setup +61.0 ps on the ECO's estimate; the input ports' worst
+hold ends were then 42.5 ps at SS and 28.8 ps at FF.
+
+The own checks on the same copy: scan shift through all 16 chains passes,
+SLVT 19.66% (at most 32%), and the cache-to-lane setup slack at SS is
+positive on all 32 bank and lane pairs, worst +305.1 ps from bank 2 and 3
+to lane 6 (``r09_cache_lane_slack.txt``). The clock report gives the
+``clk`` registers from 417.8 to 526.0 ps at SS (mean 451.3) and the
+``s_axil_aclk`` registers from 485.8 to 505.8 ps (mean 492.9).
+
+What r09 still needs: the ECO stage with the whole level routed again
+(commits 5396a1f and b6309ff), the finish stage, and ``make signoff`` on
+them. None of that was run in this session.

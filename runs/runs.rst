@@ -31,6 +31,13 @@ r08   2fb7f60   window banks 0.48 um apart      detailed   +51.7     0         -
                                                 routing,   (+1.8     (0 at     (+6.4 at            router
                                                 ECO        at GR)    GR)       GR)                 count
                                                 stopped
+r09   e108a61   clean build on a new machine,   detailed   +51.7     0         -19.2     0         0       16,572 um2  154,622
+                same stage inputs as r08; ECO   routing,   (+1.8     (0 at     (+6.4 at            router
+                takes the boundary nets off     ECO        at GR)    GR)       GR)                 count
+                                                stopped;
+                                                sign-off
+                                                before
+                                                ECO
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of r05 (``r05_routed.rst``, ``signoff.csv``) ended
@@ -40,7 +47,11 @@ item. Its slack figures are setup -24.6 ps and hold -22.7 ps, both at SS.
 
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
-``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``. The DRC
+``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
+``r09_clean_build.rst``. The whole sign-off run on r09's routed level
+before its ECO failed only hold, the port skew of eight output-slot flags,
+one slew and seven capacitance misses, and pending rows of r05 that no
+longer fail; it was not recorded. The DRC
 column of r05 to r08 is the router's own count after its last pass, and their
 timing is extracted (r07 and r08 before their ECO), with the global-route figures in brackets. Cell area is that of synthesis.
 Cells are counted at the last stage reached, taps left out.

@@ -20,66 +20,61 @@ edge.
 ## Targets and results
 
 The whole sign-off run of record is still r05's (SIGNOFF FAIL, tree of
-commit cec73c2, `runs/signoff.csv`). Later runs have the flow's own figures
-and a `signoff run --only timing` on r06. Run r07's figures come from the
-sources of commit 9525dda (its stages to global routing from 9db45ce, which
-differs only in the router's reports), and r08's from commit 2fb7f60 (its
-routing and ECO on 519304b, whose stage inputs up to routing are the same).
-The records are in `runs/`.
+commit cec73c2, `runs/signoff.csv`). Run r09 is a clean build from an empty
+folder on commit e108a61 that repeats r08 at every stage up to the ECO
+(`runs/r09_clean_build.rst`). Its ECO router stopped, and a whole sign-off
+run (not recorded) judged its routed database through the finish stage
+without the ECO's changes; the r09 figures below come from that run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, no violation | r05 sign-off -24.6 ps; r06 sign-off timing +20.6 ps; r07 routed and extracted +31.2 ps; r08 +51.7 ps | r05, r06, r07, r08 |
-| hold at SS, TT and FF, both modes | no violation | r05 sign-off -22.7 ps; r06 sign-off timing -5.7 ps at one FF end; routed before the ECO, r07 -39.1 ps and r08 -19.2 ps | r05, r06, r07, r08 |
-| clock slew at TT | 60 ps | r05 92.2 ps, r06 90.5 ps at two feature-pipe pins; routed with leaf buffers for far pins, r07 61.1 ps and r08 59.6 ps | r05, r06, r07, r08 |
-| slew, capacitance | 320 ps, 23.04 fF | r05 299 and 37 pins; r06 33 and 1; routed, r07 2 and 4, r08 1 and 7 | r05, r06, r07, r08 |
-| detailed routing | no violation | r05 7,042 after two passes; r07 2 after 64 passes, at the abutted banks; r08 0 after 8 passes | r05, r07, r08 |
-| static IR drop per rail | 3% | r05 9.08% VDD, 9.83% VSS; r07 grid 2.00% and 2.78% by OpenROAD's solver | r05, r07 diagnostic |
-| throughput, one plane of four views | 522.2 cycles | 514.5 | bench `workload` |
+| setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, no violation | r05 sign-off -24.6 ps; r09 sign-off passes (flow reading +51.7 ps) | r05, r09 |
+| hold at SS, TT and FF, both modes | no violation | r05 sign-off -22.7 ps; r09 sign-off before the ECO -30.6 ps SS, -18.7 ps TT, -13.6 ps FF (5, 18 and 83 ends) | r05, r09 |
+| clock slew at TT | 60 ps | r05 92.2 ps; r09 sign-off passes | r05, r09 |
+| port registers from the mean arrival | 50 ps (clk) | r09 sign-off 52.5 ps at 8 output-slot flags, which the ECO moves | r09 |
+| slew, capacitance | 320 ps, 23.04 fF | r05 299 and 37 pins; r09 sign-off before the ECO 1 pin (326.3 ps) and 7 pins (25.1 fF) | r05, r09 |
+| detailed routing | no violation | r05 7,042 after two passes; r08 and r09 0 after 8 passes | r05, r08, r09 |
+| DRC (160 of 800 windows) | no violation | r05 19 rules; r09 sign-off passes | r05, r09 |
+| static IR drop per rail | 3% | r05 9.08% VDD, 9.83% VSS; r09 sign-off passes | r05, r09 |
+| throughput, one plane of four views | 522.2 cycles | 514.5 on the RTL; the final netlist's bench passes in r09 sign-off gatesim | bench `workload`, r09 |
 | feature bus latency | exactly 2 | 2 | bench `feature` |
-| scan, 16 chains at 100 MHz | 16 | 12 on clk, 4 on axil_clk; shift through on the final netlist of r05 | `scripts/scan_shift_check.sh` |
-| starting utilization | 47% | 46.99% (r07) | `scripts/utilization.tcl` |
+| scan, 16 chains at 100 MHz | 16 | 12 on clk, 4 on axil_clk; shift through on the r09 netlist | `scripts/scan_shift_check.sh` |
+| starting utilization | 47% | 46.94% (r08, r09) | `scripts/utilization.tcl` |
 | outline | 1.3:1 | 314.28 x 241.92 um, frozen | `flow/settings.tcl` |
-| SLVT share | at most 32% | 20.54% (r06) | `scripts/slvt_share.tcl` |
-| power on the bench workload | report | 145.7 mW | r05 sign-off |
-| size | about 132,000 synthesized, 150,000 placed | 132,294 synthesized, 152,319 at global routing (r07) | r07 |
+| SLVT share | at most 32% | 19.66% (r09 routed) | `scripts/slvt_share.tcl` |
+| cache-to-lane slack at SS | report | +305.1 ps worst of 32 pairs (r09 routed) | `runs/r09_cache_lane_slack.txt` |
+| power on the bench workload | report | 145.7 mW (r05); r09 sign-off power passes | r05 sign-off |
+| size | about 132,000 synthesized, 150,000 placed | 132,294 synthesized, 154,622 at global routing (r09) | r09 |
 
 ## Status
 
-Not signed off. `signoff/pending` lists every item that r05's whole run
-failed, with its figure. Run r07 (`runs/r07_closure.rst`) took each class
-at its cause: an RTL change for the setup miss at the output FIFO's slot
-clock gates, a power grid derived in the specification and reviewed, the
-clock trunk rule at default width, pin-access padding, hold repair at all
-three corners, repair inside the electrical limits and leaf buffers for far
-clock pins. Its router ran to its end and left 2 violations, at the two
-banks of each column, which abutted so that a read pin stood 48 nm from the
-lower bank's obstruction against the 72 nm of the spacing table. The ECO
-stage was stopped after its first routing pass, so r07 has no GDS.
+Not signed off. `signoff/pending` lists every item that is still open,
+with its figure. On r09's routed level a whole sign-off run found DRC,
+static IR drop, structure, clock slew and setup clean, and left only what
+the ECO stage is for: hold at the scan and port inputs, the eight
+output-slot flags 2.5 ps past the port skew limit, and one slew and seven
+capacitance misses. The ECO stage itself has not yet ended on r09. Its
+router, with the wires of 124,482 nets kept, stopped with `DRT-1231` in
+its third pass where a kept wire ends on 22 nm of a pin across a gcell
+edge that the pass uses as a worker edge (r08's first attempt stopped so in
+its first pass). The stage now routes the whole level again, as r06's did,
+and it now reads the SPEF before the SDC and buffers input-port hold ends
+to 15 ps, because sign-off read the worst scan input 11.3 ps worse than the
+ECO did. That stage, the finish stage and `make signoff` on them are the
+next run.
 
-Run r08 starts from an empty build on commit 2fb7f60 with the banks 0.48 um
-apart (design review R26 to R29). Its router ran to its own end in 2 h 31
-min and left no violation, and on the extracted routes setup is +51.7 ps
-and hold -19.2 ps before the ECO. It has 154,622 cells, 12,147 of them
-hold buffers (r07: 10,345), so the hold cost is still open. The ECO stage
-moved the eight output-slot flags that hung 52.5 ps after the mean clock
-arrival (sign-off allows 50), sized two clock drivers (worst clock pin
-59.6 to 55.2 ps at TT), and added 56 repair and 135 hold buffers (hold
-+3.1 ps on its estimate). Its router then stopped in the first pass with
-`DRT-1231` on a scan-enable pin of a flop that the ECO had not touched:
-a kept wire ends on the 5 nm of the pin's M2 shape that lie across a
-boundary of the first pass's workers, where the pin has no access point
-(`runs/r08_bank_gap.rst`). The ECO stage now also takes off the wires of
-the nets on such pins, about 29,000, and its run on r08 is not yet
-finished. So r08 has no GDS yet, and the whole sign-off
-run and a clean `make signoff` are still to be run.
-
-Known weaknesses: the mutant draw leaves one survivor, the lost reset of
-`u_cost.sad_valid`, a one-cycle pulse that clears itself within the
-four-cycle reset; the draw still passes. The scan shift check simulates
-with two-state values and no delays, so it proves order and polarity, not
-shift timing. The SRAM models have a typical Liberty view only, so every
-figure that involves them at SS or FF is an estimate.
+Known weaknesses: the hold cost was not reduced (12,147 hold cells at
+global routing in r08, which r09 repeats, against 10,345 in r07), and the
+ECO adds about 200 more. The ECO reroutes the whole level, which costs about as much
+as the first routing (1 h 22 min in r09). The mutant draw leaves one
+survivor, the lost reset of `u_cost.sad_valid`, a one-cycle pulse that
+clears itself within the four-cycle reset; the draw still passes. The scan
+shift check simulates with two-state values and no delays, so it proves
+order and polarity, not shift timing. The SRAM models have a typical
+Liberty view only, so every figure that involves them at SS or FF is an
+estimate. `flow/settings.tcl` still sets `eco_reroute_all 0`, which the ECO
+stage no longer reads; the line goes at the next change there, since a
+change to that file redoes every stage.
 
 ## Build and check
 
