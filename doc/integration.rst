@@ -464,7 +464,18 @@ constant outputs  the four AXI4-Lite response bits          listed with their re
                                                             yet judged
 ================  ========================================  ===============================
 
-The routing, LVS and DRC faults are the router's leftovers, and the GDS holds
-them. The IR drop needs denser M5 and M6 straps, which change the floorplan
+Run r09, a clean build that repeats r08 to its ECO, has a whole sign-off
+run (not recorded) on its routed level without the ECO's changes
+(``runs/r09_clean_build.rst``). It passes DRC on 160 of 800 windows, the
+static IR drop on both rails, structure, clock slew at TT and setup, and
+fails hold (-30.6 ps at SS, -18.7 ps at TT and -13.6 ps at FF, worst at
+``scan_in[2]``), the port skew of the eight output-slot flags (52.5 ps
+against 50 ps), one slew miss (326.3 ps) and up to seven capacitance misses
+(25.1 fF). These are the items that the ECO stage repairs, and the ECO stage
+has not yet ended on r09. The figures elsewhere in this document stay
+those of r05 and r06 until it has.
+
+The routing, LVS and DRC faults of r05 are the router's leftovers, and its
+GDS holds them. The IR drop needs denser M5 and M6 straps, which change the floorplan
 stage and so need a new run. The r06 column shows what the ECO round left on
 the extracted routes, and no sign-off run has checked it yet.
