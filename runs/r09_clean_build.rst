@@ -105,6 +105,7 @@ rerouted level. Its verdicts, in the order given::
     PASS  design, bench, coverage, size, structure, equiv, mutants, gatesim,
           placement, rtl, power, parasitics, corners, exceptions,
           constrained, sdc, crossings, macros
+    FAIL  lvs          only the r05 row for shorts, under which nothing fails now
     N/A   frozen, rebuilt, antenna
     FAIL  drc          only the r05 rows of signoff/pending, under which nothing fails now
     FAIL  ir           only the r05 rows, under which nothing fails now
@@ -117,7 +118,13 @@ rerouted level. Its verdicts, in the order given::
     OPEN  electrical   slew/func/SS: 1 pin, output738/A 0.3263 ns (at most 0.32)
                        capacitance: 6 pins at SS and TT, 7 at FF, worst u_fetch/_39320_/Y 25.12 fF at FF
 
-So the layout itself is clean in DRC (the deck on 160 of 800 windows) and
+The routing check (the router's rule check over the GDS in tiles, each
+tile with markers on its edge checked again on a shifted tile) had not
+reported when this record was written, nor had levels, goals, faults and
+record. The first tile's markers lie on its edges (x or y = 97.956 um).
+
+So the layout itself is clean in DRC, in LVS as traced (the kit has no
+device deck) (the deck on 160 of 800 windows) and
 meets the static IR drop limit of 3% on both rails from the bump points,
 and the misses left are the ones that the ECO stage exists for: the eight
 output-slot flags 52.5 ps from the mean arrival, hold, one slew and seven
@@ -150,3 +157,6 @@ to lane 6 (``r09_cache_lane_slack.txt``). The clock report gives the
 What r09 still needs: the ECO stage with the whole level routed again
 (commits 5396a1f and b6309ff), the finish stage, and ``make signoff`` on
 them. None of that was run in this session.
+
+The layout picture ``r09_routed.png`` is this routed GDS
+(``scripts/gds_picture.py``).

@@ -9,13 +9,13 @@ arrive over AXI4-Lite, and the SoC's 265-bit feature bus passes through in
 exactly two cycles. The level `rhinestone_dpe` is hardened flat on ASAP7 at
 1.0 GHz with ten SRAM macros (`doc/specification.rst`, `doc/integration.rst`).
 
-![routed layout of run r06](runs/r06_routed.png)
+![routed layout of run r09](runs/r09_routed.png)
 
-Routed GDS of run r06 (`scripts/gds_picture.py`; M2 blue, M3 red, M4 green,
-M5 orange, M6 purple, M7 cyan, M8 and M9 grey, SRAM outlines dark). The
-window banks stand in the west and east columns, the sweep-state macros on
-the south edge and the reference buffer and difference rows on the north
-edge.
+Routed GDS of run r09 before its ECO (`scripts/gds_picture.py`; M2 blue, M3
+red, M4 green, M5 orange, M6 purple, M7 cyan, M8 and M9 grey, SRAM outlines
+dark). The window banks stand in the west and east columns, the sweep-state
+macros on the south edge and the reference buffer and difference rows on
+the north edge.
 
 ## Targets and results
 
@@ -24,7 +24,8 @@ commit cec73c2, `runs/signoff.csv`). Run r09 is a clean build from an empty
 folder on commit e108a61 that repeats r08 at every stage up to the ECO
 (`runs/r09_clean_build.rst`). Its ECO router stopped, and a whole sign-off
 run (not recorded) judged its routed database through the finish stage
-without the ECO's changes; the r09 figures below come from that run.
+without the ECO's changes; the r09 figures below come from that run. Its
+routing check had not reported when these figures were taken.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -35,6 +36,7 @@ without the ECO's changes; the r09 figures below come from that run.
 | slew, capacitance | 320 ps, 23.04 fF | r05 299 and 37 pins; r09 sign-off before the ECO 1 pin (326.3 ps) and 7 pins (25.1 fF) | r05, r09 |
 | detailed routing | no violation | r05 7,042 after two passes; r08 and r09 0 after 8 passes | r05, r08, r09 |
 | DRC (160 of 800 windows) | no violation | r05 19 rules; r09 sign-off passes | r05, r09 |
+| LVS (traced, no device deck) | no short or open | r05 318 shorts; r09 sign-off passes | r05, r09 |
 | static IR drop per rail | 3% | r05 9.08% VDD, 9.83% VSS; r09 sign-off passes | r05, r09 |
 | throughput, one plane of four views | 522.2 cycles | 514.5 on the RTL; the final netlist's bench passes in r09 sign-off gatesim | bench `workload`, r09 |
 | feature bus latency | exactly 2 | 2 | bench `feature` |
@@ -49,7 +51,7 @@ without the ECO's changes; the r09 figures below come from that run.
 ## Status
 
 Not signed off. `signoff/pending` lists every item that is still open,
-with its figure. On r09's routed level a whole sign-off run found DRC,
+with its figure. On r09's routed level a whole sign-off run found DRC, LVS,
 static IR drop, structure, clock slew and setup clean, and left only what
 the ECO stage is for: hold at the scan and port inputs, the eight
 output-slot flags 2.5 ps past the port skew limit, and one slew and seven
