@@ -123,8 +123,8 @@ tile with markers on its edge checked again on a shifted tile) had not
 reported when this record was written, nor had levels, goals, faults and
 record. The first tile's markers lie on its edges (x or y = 97.956 um).
 
-So the layout itself is clean in DRC, in LVS as traced (the kit has no
-device deck) (the deck on 160 of 800 windows) and
+So the layout itself is clean in DRC (the deck on 160 of 800 windows) and
+in LVS as traced (the kit has no device deck), it
 meets the static IR drop limit of 3% on both rails from the bump points,
 and the misses left are the ones that the ECO stage exists for: the eight
 output-slot flags 52.5 ps from the mean arrival, hold, one slew and seven
