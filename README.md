@@ -100,7 +100,7 @@ of its inputs changes. `CORES` sets the flow's thread count (default 4, 6
 in runs r07 and r08) and `SIGNOFF_JOBS` that of `signoff`; the router
 always takes 14. On the machine of run r09, synthesis to the routed
 database took 2 h 36 min, the finish stage 8 minutes and a whole sign-off
-run on 14 jobs about an hour and a half; the ECO, which routes the level
+run on 14 jobs more than an hour and a half; the ECO, which routes the level
 again, takes about as long as the first routing (1 h 22 min). `make
 signoff` resumes from the saved stages. CI runs `make test CORES=8 SIGNOFF_JOBS=6`
 and took 14.8 minutes in a clean clone with an empty HOME on commit
