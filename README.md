@@ -24,17 +24,16 @@ commit cec73c2, `runs/signoff.csv`). Run r09 is a clean build from an empty
 folder on commit e108a61 that repeats r08 at every stage up to the ECO
 (`runs/r09_clean_build.rst`). Its ECO router stopped, and a whole sign-off
 run (not recorded) judged its routed database through the finish stage
-without the ECO's changes; the r09 figures below come from that run. Its
-routing check had not reported when these figures were taken.
+without the ECO's changes; the r09 figures below come from that run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, no violation | r05 sign-off -24.6 ps; r09 sign-off passes (flow reading +51.7 ps) | r05, r09 |
+| setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, no violation | r05 sign-off -24.6 ps; r09 sign-off +61.0 ps | r05, r09 |
 | hold at SS, TT and FF, both modes | no violation | r05 sign-off -22.7 ps; r09 sign-off before the ECO -30.6 ps SS, -18.7 ps TT, -13.6 ps FF (5, 18 and 83 ends) | r05, r09 |
 | clock slew at TT | 60 ps | r05 92.2 ps; r09 sign-off passes | r05, r09 |
 | port registers from the mean arrival | 50 ps (clk) | r09 sign-off 52.5 ps at 8 output-slot flags, which the ECO moves | r09 |
 | slew, capacitance | 320 ps, 23.04 fF | r05 299 and 37 pins; r09 sign-off before the ECO 1 pin (326.3 ps) and 7 pins (25.1 fF) | r05, r09 |
-| detailed routing | no violation | r05 7,042 after two passes; r08 and r09 0 after 8 passes | r05, r08, r09 |
+| detailed routing | no violation | r05 7,042 after two passes; r08 and r09 0 after 8 passes; r09 sign-off routing passes | r05, r08, r09 |
 | DRC (160 of 800 windows) | no violation | r05 19 rules; r09 sign-off passes | r05, r09 |
 | LVS (traced, no device deck) | no short or open | r05 318 shorts; r09 sign-off passes | r05, r09 |
 | static IR drop per rail | 3% | r05 9.08% VDD, 9.83% VSS; r09 sign-off passes | r05, r09 |
@@ -45,14 +44,14 @@ routing check had not reported when these figures were taken.
 | outline | 1.3:1 | 314.28 x 241.92 um, frozen | `flow/settings.tcl` |
 | SLVT share | at most 32% | 19.66% (r09 routed) | `scripts/slvt_share.tcl` |
 | cache-to-lane slack at SS | report | +305.1 ps worst of 32 pairs (r09 routed) | `runs/r09_cache_lane_slack.txt` |
-| power on the bench workload | report | 145.7 mW (r05); r09 sign-off power passes | r05 sign-off |
+| power on the bench workload | report | 145.7 mW (r05); 146.2 mW (r09 routed), estimates | r05, r09 sign-off |
 | size | about 132,000 synthesized, 150,000 placed | 132,294 synthesized, 154,622 at global routing (r09) | r09 |
 
 ## Status
 
 Not signed off. `signoff/pending` lists every item that is still open,
-with its figure. On r09's routed level a whole sign-off run found DRC, LVS,
-static IR drop, structure, clock slew and setup clean, and left only what
+with its figure. On r09's routed level a whole sign-off run found routing,
+DRC, LVS, static IR drop, structure, clock slew and setup clean, and left only what
 the ECO stage is for: hold at the scan and port inputs, the eight
 output-slot flags 2.5 ps past the port skew limit, and one slew and seven
 capacitance misses. The ECO stage itself has not yet ended on r09. Its
