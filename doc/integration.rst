@@ -31,26 +31,27 @@ die            314.28 x 241.92 um (76,030.6 um2), origin at the south-west
 core           312.12 x 239.76 um, 1.08 um inside the die on each side
 aspect ratio   1.3:1, wider east-west
 macros         ten, 18,380 um2
-utilization    46.93% at the start, 51.99% in the final database of r06
+utilization    46.94% at the start, 51.99% in the final database of r06
                with the tree, repair and ECO cells
 =============  ===========================================================
 
 The outline was frozen with the RTL at commit a58516c and stays fixed in
-later runs. The window banks stand in two columns flush with the north edge,
-x = 1.08 to 34.33 um in the west and 279.95 to 313.20 um in the east, down to
-y = 72.8 um (72.4 um from run r08 on, where the two banks of a column stand
-0.48 um apart). The four sweep-state macros sit on the south edge between
-x = 44.33 and 269.95 um, up to y = 47.9 um. The reference buffer and the
-difference rows sit on the north edge between x = 130.42 and 175.50 um.
+later runs. The macro positions here and the pins below were read from the
+routed level of run r09. The window banks stand in two columns flush with
+the north edge, x = 1.08 to 34.33 um in the west and 279.95 to 313.20 um in
+the east, down to y = 72.38 um. The two banks of a column are placed 0.48 um
+apart. The four sweep-state macros sit on the south edge between
+x = 44.33 and 269.95 um, up to y = 47.90 um. The reference buffer and the
+difference rows sit on the north edge between x = 130.42 and 175.50 um,
+down to y = 198.86 um.
 
 Pins
 ----
 
-All 872 signal pins lie on the die edge, 0.3 um deep, as placed in r05 and
-kept in r06. Each stretch takes its pins in the order listed, west to east
-on the north and south edges and south to north on the west and east edges.
-The pins are spread evenly and moved to the nearest routing track of their
-layer, so the pitch is a mean.
+All 872 signal pins lie on the die edge, 0.3 um deep. Each stretch takes
+its pins in the order listed, west to east on the north and south edges and
+south to north on the west and east edges. The pins are spread evenly and
+moved to the nearest routing track of their layer, so the pitch is a mean.
 
 ======  =====================  =====  ==========================================  ====  ======
 edge    stretch (um)           layer  ports in order                              pins  pitch
@@ -73,15 +74,18 @@ north   x = 185.50 to 259.95   M5     ``s_axil_aclk``, ``s_axil_aresetn``, the  
                                       ``m_axis_depth_tdata`` bits 0 to 63
 south   x = 2.16 to 34.33      M5     ``scan_en``, ``scan_mode``, ``scan_in``     18    1.787
                                       bits 0 to 15
-south   x = 279.95 to 312.12   M5     ``scan_out`` bits 0 to 15                   16    2.011
+south   x = 279.95 to 312.12   M5     ``scan_out`` bits 0 to 15                   16    2.010
 ======  =====================  =====  ==========================================  ====  ======
 
 The feature bus takes the lowest 44 um of the west and east edges, below the
 bank columns. Its 265 signals are numbered in bus order, data bits 0 to 255,
 then valid, then sideband bits 0 to 7. Even positions go on M4 and odd ones
-on M6, so data bit 0 is the lowest pin and the sideband is at the top. Bit
-``k`` of ``feat_in`` and of ``feat_out`` sit at the same height, so the SoC can
-run the bus straight into the west pins and straight out of the east ones.
+on M6, so the data bits start at the bottom and the sideband is at the top.
+M4 and M6 have different track grids, and seven neighbouring pairs therefore
+lie up to 28 nm out of order (data bit 1, at y = 1.232 um, sits just below
+bit 0). Bit ``k`` of ``feat_in`` and of ``feat_out`` sit at the same height,
+so the SoC can run the bus straight into the west pins and straight out of
+the east ones.
 
 The two clock pins stand on either side of the reference buffer and the
 difference rows, ``clk`` at x = 120.2 um and ``s_axil_aclk`` at x = 185.7 um.
@@ -98,19 +102,20 @@ rails and they are not pins. M9 has no obstruction. Every M9 strap is a pin
 shape of its rail in the abstract, and the SoC's bump pads land on these
 straps at the sites given under Power.
 
-Inside the outline the flow keeps a 10 um halo around each macro and a 20 um
-pin channel in front of each macro's pin edge, and it leaves out row pieces
-narrower than 14 um, since they would get no taps.
+Inside the outline every macro has a 10 um halo without rows, and the 20 um
+in front of each macro's pin edge is kept clear of other macros and of
+pins. Row pieces narrower than 14 um are left out, since they would get no
+taps.
 
 Power
 -----
 
 VDD and VSS come from the SoC's bumps on a 50 um pitch, with 16 um pads
-centred on every other M9 strap of the rail. The two rails are staggered by
-half a pitch. Sign-off feeds each bump at three points along its strap, at
-the centre and 6 um to either side (90 points for VDD, 84 for VSS). The
-power grid stage writes these points out, and ``make signoff`` checks them
-against the sign-off configuration.
+centred on the first strap of every other M9 pair of the rail. The rows of
+the two rails are staggered by half a pitch. Sign-off feeds each bump at
+three points along its strap, at the centre and 6 um to either side
+(90 points for VDD, 84 for VSS). The power grid stage writes these points
+out, and ``make signoff`` checks them against the sign-off configuration.
 
 ====  =====  ==========================  ===========================
 rail  bumps  x (um)                      y (um)
@@ -119,16 +124,21 @@ VDD   30     19.83 + 50 i, i = 0 to 5    25 + 50 j, j = 0 to 4
 VSS   28     7.33 + 50 i, i = 0 to 6     50 + 50 j, j = 0 to 3
 ====  =====  ==========================  ===========================
 
-From run r07 the top of the grid is a mesh of M8 (east-west) and M9
-(north-south) straps. A rail has a 2 um M8 strap every 6.25 um, and on M9 a
-pair of 2 um straps 6 um apart every 25 um. The first strap of each pair
-carries the bumps, so the VSS pairs start at x = 7.33 + 25 n um and the VDD
-pairs at x = 19.83 + 25 n um. Below M8, M1 and M2 carry the followpin rails,
+The top of the grid is a mesh of M8 (east-west) and M9 (north-south)
+straps. A rail has a 2 um M8 strap every 6.25 um, and on M9 a pair of 2 um
+straps 6 um apart every 25 um. The VSS pairs start at x = 7.33 + 25 n um and
+the VDD pairs at x = 19.83 + 25 n um. The VSS pair at the east edge
+(x = 307.33 um) has room for its first strap only, which gives 25 VSS
+straps against 24 of VDD. Below M8, M1 and M2 carry the followpin rails,
 which reach M8 through M5 straps 0.12 um wide at 10.8 um per rail and via
-stacks at every crossing. Over each SRAM, M5 straps 0.312 um wide at 1.08 um
-pick up the macro's M4 supply stripes. M6 and M7 carry no straps. The
-specification derives the grid. Runs r05 and r06 had M5 and M6 straps at
-10.8 um and 1.6 um M8 and M9 straps at 25 um.
+stacks at every crossing. Over each SRAM, M5 straps 0.312 um wide at
+1.08 um per rail pick up the macro's M4 supply stripes. M6 and M7 carry no
+straps, only the via stacks between M5 and M8. The specification derives
+the grid. The bump sites and straps here were read from run r09.
+
+The outer VSS pads, centred at x = 7.33 and 307.33 um, reach 0.67 and
+1.05 um past the west and east die edges, which the SoC's bump plan must
+allow for.
 
 Sign-off measures power on the testbench's workload run (four tiles of 64
 planes, 133 us) at the typical corner, with the run's activity on the final
@@ -274,9 +284,10 @@ Scan
 ----
 
 The block has 16 scan chains, stitched by location after placement. The
-figures here are those of r08 (``reports/scan_chains.txt``), the same
-counts as in r05. The first two flops of each reset synchronizer are left
-out, and all other registers are on the chains, 19,494 scan flops in all.
+figures here were read from the scan report of r09
+(``reports/scan_chains.txt``). The first two flops of each reset
+synchronizer are left out, and all other registers are on the chains,
+19,494 scan flops in all.
 
 ============  ===============  =================================  ===============
 chains        clock            ``scan_in`` and ``scan_out`` bits  flops per chain
@@ -297,7 +308,7 @@ pins, with the edges aligned as in functional use. Capture runs at
 functional speed, which the functional mode covers. In shift mode each port
 has 30% of the 10 ns period, 3 ns, outside the block.
 
-The pass-through registers are on the core chains (chain 0 of r08 starts at
+The pass-through registers are on the core chains (chain 0 of r09 starts at
 ``u_feature/stage1_data[0]``), so while ``scan_en`` is high ``feat_out``
 carries shift data, not the feature bus.
 

@@ -457,9 +457,9 @@ models are typical-only. The logic draws the other 58 mW, or 83 mA over the
 =========  ==========================================  =========================================
 Layer      Straps of each rail                         Joined to
 =========  ==========================================  =========================================
-M9         pairs of 1.8 um straps 6 um apart, a pair   bumps (on the first strap of a pair);
+M9         pairs of 2 um straps 6 um apart, a pair     bumps (on the first strap of a pair);
            every 25 um, vertical                       M8 by via arrays at every crossing
-M8         1.8 um, 6.25 um pitch, horizontal           M5 by via stacks at every crossing
+M8         2 um, 6.25 um pitch, horizontal             M5 by via stacks at every crossing
 M5         0.12 um, 10.8 um pitch                      M2 rails by via stacks at every crossing
 M5 (SRAM)  0.312 um, 1.08 um pitch                     SRAM M4 supply stripes; M8
 M1, M2     followpin rails, 0.018 um                   each other
