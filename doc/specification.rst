@@ -438,6 +438,19 @@ the pixel stream west of the reference buffer and the register file and
 depth stream east of the difference rows. The scan ports are on the south
 edge.
 
+The window banks feed the eight lanes across the fetch network, the
+longest reach in the floorplan. Each path takes three register stages:
+from the macro's read to the bank's word register, from the word to the
+fetch line registers, and from the line registers through the select
+network into a lane's pair registers. On the final database of run r10,
+with its extracted parasitics at SS (``runs/r10_cache_lane_slack.txt``),
+every one of the 32 bank and lane pairs has positive setup slack, from
++308.4 ps (banks 2 and 3 to lane 6) to +415.6 ps (banks 0 and 1 to lane 1).
+The third stage sets the figure of every pair, and the two banks of a
+column share its line registers, so they read alike. The first two stages
+have at least +612.7 and +379.9 ps. The first starts at the SRAM's typical
+view, so its figure is an estimate.
+
 Power
 ~~~~~
 
