@@ -6,7 +6,8 @@ plan, working concrete cases through it and recomputing its budgets. A second
 reading of the plan added five cases (R14 to R18). Every finding below was
 fixed in the plan or the specification. The last column names the test or run
 that covers it. All bench runs named there pass (``signoff`` bench, 15 of 15
-items). Runs marked open have not been made yet.
+items), and every sign-off check named here passed in the whole sign-off
+run of r10. The one part of a fix marked open (R21) was not made.
 
 =====  ================================================  ========  ====================================================  ==================================================
 #      failing case                                      severity  fix                                                   covered by
@@ -70,21 +71,21 @@ before placement.
 #      failing case                                      severity  fix                                                   covered by
 =====  ================================================  ========  ====================================================  ==================================================
 R19    M9 straps 6 um wide break the deck's M9           high      M9 straps of 2 um in pairs 6 um apart, the first of   grid stage of r07: no M9 shape wider than 2 um,
-       maximum width (M9.W.5, 2 um); the kit's LEF                 a pair on the bump (pdngen drops a strap that comes   bump points unchanged; sign-off drc (open)
+       maximum width (M9.W.5, 2 um); the kit's LEF                 a pair on the bump (pdngen drops a strap that comes   bump points unchanged; sign-off drc of r10 (pass)
        does not limit it                                           within about 5 um of one of its own rail)
 R20    Every M5 to M8 stack leaves an M6 pad 1.574 um    high      Stacks at most eight cut rows, so the pads are        grid stage of r07: no M6 pad taller than 0.64 um;
-       tall against the deck's 0.64 um for a vertical              0.614 um tall                                         sign-off drc (open)
+       tall against the deck's 0.64 um for a vertical              0.614 um tall                                         sign-off drc of r10 (pass)
        M6 shape (M6.W.2; 81 markers in r05)
 R21    The stack pads of a 5.4 um M5 grid block 28% of   medium    Core M5 straps back at 10.8 um, which halves the      congestion by region and layer after global
        the M6 tracks and two M7 tracks each (pads 1 nm             stacks, and shorter pads (R20); the M7 pads stay off  routing of r07 (sweep channel, north centre)
        off the track grid)                                         the track grid (open)
 R22    The drop diagnostic gave the SRAMs 55 mW, where   high      The diagnostic takes the SRAM powers of r05's         diagnostic figures in the specification; sign-off
-       sign-off adds the configured power to Liberty's             sign-off analysis; the SRAM straps are widened and    ir of the next whole run (open)
+       sign-off adds the configured power to Liberty's             sign-off analysis; the SRAM straps are widened and    ir of r10: VDD 1.85%, VSS 2.20%
        (87 mW); the 128x64 macro had one VDD strap                 made denser
 R23    M5 at 5.4 um takes 10.7% of the M5 tracks and     medium    Core M5 at 10.8 um; the failure of r05 came from the  diagnostic at both pitches; congestion after
        doubles the M2 to M5 stacks in the busiest band             blocked stacks, not from the M5 pitch                 global routing of r07
 R24    Signal V6 cuts beside a stack meet the router's   medium    An obstruction on V6 20 nm around each stack's cut    keep-out count in the grid stage's log; sign-off
-       34 nm but not the deck's 45 nm (V6.S.1-2-3, one             column                                                drc (open)
+       34 nm but not the deck's 45 nm (V6.S.1-2-3, one             column                                                drc of r10 (pass)
        marker in r05)
 R25    The derivation blamed the minimum-cut rule for    low       Corrected: the M8 width limit is the LEF's 2 um       this specification
        the M8 width and read the SRAM powers as totals             maximum, and the SRAM powers are added to Liberty's
@@ -118,7 +119,7 @@ R27    The integration notes gave the old lower edge     low       The notes giv
 R28    An M8 strap (156.33 to 158.33 um) lies over the   low       Read the grid stage of r08 for dropped or trimmed     grid stage of r08: pdngen removed 60 M4 to M5 via
        gap, where the banks' own M5 straps may leave               stacks over the gap                                   arrays at the lower banks' top VDD stripe
        only a sliver for the M5 to M8 stacks                                                                             (y = 155.752 um), the other stripes keep theirs;
-                                                                                                                         sign-off drc and ir of r08 (open)
+                                                                                                                         sign-off drc and ir of r10, same grid (pass)
 R29    Comments and the specification paragraph on the   low       The specification paragraph is rewritten; the flow    none
        gap read as run history                                     setting's comment waits for the next change to
                                                                    ``flow/settings.tcl``, since any edit there reruns

@@ -10,15 +10,11 @@ and the scan ports are on the south edge. The behaviour at the ports is
 specified in the interface document, and the reasons for the floorplan are
 in the specification, section Floorplan.
 
-The block is not signed off. The open items are listed with their figures
-at the end, under Not signed off.
-
-Sign-off figures come from the whole sign-off run of r05, and the flow's
-figures after its ECO round from run r06. Run r06 continued from the routed
-database of r05, so the two runs share the outline, pins, power grid, clock
-trees and scan chains. The kit's SRAMs have a typical Liberty view only,
-which also serves the SS and FF analyses, and no layout. Figures that rest
-on them are marked as estimates.
+The block is signed off. Every figure here comes from run r10, whose
+whole sign-off run ended SIGNOFF PASS on commit 8b83df3
+(``runs/r10_signoff.rst``), unless another run is named. The kit's SRAMs
+have a typical Liberty view only, which also serves the SS and FF analyses,
+and no layout. Figures that rest on them are marked as estimates.
 
 Outline
 -------
@@ -31,7 +27,7 @@ die            314.28 x 241.92 um (76,030.6 um2), origin at the south-west
 core           312.12 x 239.76 um, 1.08 um inside the die on each side
 aspect ratio   1.3:1, wider east-west
 macros         ten, 18,380 um2
-utilization    46.94% at the start, 51.99% in the final database of r06
+utilization    46.94% at the start, 52.53% in the final database of r10
                with the tree, repair and ECO cells
 =============  ===========================================================
 
@@ -148,13 +144,14 @@ power is left out.
 ======  ====================  ======
 mode    power                 run
 ======  ====================  ======
-func    145.7 mW (estimate)   r05
+func    146.2 mW (estimate)   r10
 shift   not measured
 ======  ====================  ======
 
-Of the 145.7 mW the SRAMs take 87.3 mW (estimate), the clock tree 13.3 mW,
-the registers 14.0 mW and the combinational cells 31.2 mW. Leakage, 1.8 mW,
-is included in these. Run r06 has not been measured for power.
+Of the 146.2 mW the SRAMs take 87.3 mW (estimate), the clock tree 13.6 mW,
+the registers 13.9 mW and the combinational cells 31.4 mW. Leakage, 1.8 mW,
+is included in these. Sign-off measures the workload in the functional mode
+only, so the shift mode has no figure.
 
 Sign-off adds a fixed power to each SRAM instance on top of what its typical
 Liberty view gives. These figures are included in the SRAM power above and
@@ -170,21 +167,20 @@ macro                   use                instances  each  total
 ======================  =================  =========  ====  =====
 
 The static IR drop at that power, from ideal supplies at the bump points,
-misses the specification's limit of 3% per rail:
+meets the specification's limit of 3% per rail:
 
 ====  ================================  ================  ======
 rail  drop                              worst place (um)  run
 ====  ================================  ================  ======
-VDD   9.08%, 63.6 mV (estimate)         (45.0, 93.2)      r05
-VSS   9.83%, 68.8 mV (estimate)         (181.6, 106.9)    r05
+VDD   1.85%, 12.9 mV (estimate)         (45.3, 92.6)      r10
+VSS   2.20%, 15.4 mV (estimate)         (119.8, 214.4)    r10
 ====  ================================  ================  ======
 
-The drop of r05 is spread over the whole core, because its M6 straps
-blocked most of the stacks between M5 and M8. The grid of r07 removes them,
-and OpenROAD's solver on the same currents gives 2.00% (VDD) and 2.78% (VSS)
-for it against 18.2% and 11.6% for the r05 grid. Sign-off's own figure for
-r07 is not yet measured. Because the figures start from ideal supplies at
-the bumps, the drop in the SoC down to the bumps adds to them.
+The worst VDD point is a clock buffer of bank 0 at the edge of the west
+column, and the worst VSS point lies north of the last VSS bump row, where
+the reference buffer and the difference rows draw their current. Because
+the figures start from ideal supplies at the bumps, the drop in the SoC
+down to the bumps adds to them.
 
 Clocks
 ------
@@ -208,15 +204,28 @@ because the port budgets count from them.
 clock            SS        FF        port registers from the mean,
                                      SS and FF (limit)
 ===============  ========  ========  =================================
-``clk``          435.0 ps  267.2 ps  41.2 and 23.7 ps (50 ps)
-``s_axil_aclk``  471.0 ps  284.7 ps  11.4 and 6.6 ps (100 ps)
+``clk``          451.5 ps  274.6 ps  22.6 and 14.6 ps (50 ps)
+``s_axil_aclk``  492.9 ps  297.1 ps  12.0 and 7.8 ps (100 ps)
 ===============  ========  ========  =================================
 
-These are r05 sign-off figures on the extracted routes, where the two means
-lie 36 ps apart at SS and 17.5 ps apart at FF. At the tree stage of r05, on
-placement parasitics, the ``clk`` registers spread from 435.5 to 534.3 ps at
-SS and the ``s_axil_aclk`` registers from 473.0 to 489.3 ps. Run r06 kept
-the trees, but no sign-off run has measured its arrivals on the new routes.
+The two means lie 41.4 ps apart at SS and 22.6 ps apart at FF. The paths
+between the clocks are timed with both trees as built, so this offset is
+inside the block's own slack. At TT the means are 338.7 and 367.8 ps. The
+clock report of r10 (``scripts/clock_report.tcl``) gives the spread behind
+the means:
+
+===============  ======  ==================  ======  ==========
+clock            corner  registers (ps)      skew    worst slew
+===============  ======  ==================  ======  ==========
+``clk``          SS      416.6 to 526.0      109.4   49.1
+``clk``          FF      255.1 to 318.1      63.0    41.6
+``s_axil_aclk``  SS      486.1 to 504.9      18.9    31.2
+``s_axil_aclk``  FF      292.2 to 304.9      12.7    22.8
+===============  ======  ==================  ======  ==========
+
+The SRAM clock pins arrive 54 to 107 ps ahead of the ``clk`` mean at SS,
+which keeps the macros' input hold. The clock slew at TT is 43.3 ps at
+most, against 60 ps.
 
 Resets
 ------
@@ -269,7 +278,8 @@ two cycles. ``feat_out_valid`` equals ``feat_in_valid`` of two cycles earlier
 in each cycle. In a cycle in which ``feat_out_valid`` is high,
 ``feat_out_data`` and ``feat_out_sideband`` equal the input of two cycles
 earlier, and between valid beats they hold their last value. The testbench
-measured a latency of 2 on each word (r05 sign-off).
+measured a latency of 2 on each word, on the RTL and on the final netlist
+(r10 sign-off).
 
 No reset reaches the pass-through, so the bus keeps running through a reset
 of either domain. Since nothing in it is reset, ``feat_out_valid`` is defined
@@ -313,10 +323,11 @@ The pass-through registers are on the core chains (chain 0 of r09 starts at
 carries shift data, not the feature bus.
 
 The shift check simulates a pattern through each of the 16 chains of the
-final netlist of r06, and it passes. It runs without delays, so it proves
+final netlist of r10, and it passes. It runs without delays, so it proves
 the chain order and polarity, and shift timing is left to the shift mode's
-static timing. In the r05 sign-off that mode has +6.38 ns of setup slack at
-SS. Its hold miss at ``scan_in[3]`` is the one listed under Not signed off.
+static timing. In r10 that mode has +6.50 ns of setup slack at SS. Its hold
+slack is +0.15 ps at FF, at ``scan_in[2]``, the same as the functional
+mode's (see Port timing).
 
 Port timing
 -----------
@@ -348,26 +359,44 @@ The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDC gives each delay against the register clock pin
 nearest the mean arrival at each corner, using ``at_mean_arrival`` from the
 sign-off tool. As an example at SS, a ``clk`` edge at the pin reaches the
-registers 435 ps later. A pixel input may then reach its pin up to 450 ps
-after that, at 885 ps, and a depth output must be at its pin by
-1,000 + 435 - 400 = 1,035 ps, less the 30 ps setup uncertainty. The SoC's
+registers 451.5 ps later. A pixel input may then reach its pin up to
+450 ps after that, at 901.5 ps, and a depth output must be at its pin by
+1,000 + 451.5 - 400 = 1,051.5 ps, less the 30 ps setup uncertainty. The SoC's
 registers at the other end of each port are clocked at the same insertion
 delay, so the two shares add up to one cycle.
 
-==========================  ===================================  ===================================
-at the ports                r05 sign-off                         r06 flow
-==========================  ===================================  ===================================
-input to register, setup    -24.6 ps at SS, from                 +28.6 ps at SS, from
-                            ``m_axis_depth_tready`` to two       ``m_axis_depth_tready`` to the
-                            clock gates of the output slots,     clock gate of output slot 7
-                            the only misses
-register to output, setup   +85.7 ps at SS, at                   not reported
-                            ``m_axis_depth_tvalid``
-input to register, hold     -22.7 ps at SS and -15.3 ps at FF,   -7.5 ps at FF on the same path
-                            from ``scan_in[3]``
-register to output, hold    +34.4 ps at FF, at                   not reported
-                            ``feat_out_data[58]``
-==========================  ===================================  ===================================
+The whole sign-off run of r10 gives, with the mode's derating, uncertainty
+and drivers:
+
+===========================  ==============================================
+at the ports                 r10 sign-off
+===========================  ==============================================
+register to output, setup    +86.8 ps at SS, at ``m_axis_depth_tvalid``
+register to output, hold     +41.6 ps at FF, at ``feat_out_data[110]``
+input to register, hold      +0.15 ps at FF and +5.9 ps at TT, from
+                             ``scan_in[2]`` to ``u_fetch/line_top[67]``
+===========================  ==============================================
+
+The port timing report (``make port-timing``) sets one port of each
+interface against its budget, with the same derating:
+
+=========================  ==============  ==============
+port                       setup, SS (ps)  hold, FF (ps)
+=========================  ==============  ==============
+``s_axis_pix_tdata[0]``    +233.5          +25.5
+``s_axis_pix_tready``      +209.0          +48.7
+``m_axis_depth_tready``    +96.9           +47.5
+``m_axis_depth_tdata[0]``  +306.6          +115.4
+``s_axil_wdata[0]``        +819.5          +20.7
+``s_axil_rdata[0]``        +885.8          +74.5
+``feat_in_data[0]``        +128.2          +35.7
+``feat_out_data[0]``       +306.1          +43.9
+=========================  ==============  ==============
+
+The hold margin at the scan inputs is thin. The SoC must not let
+``scan_in`` change before the clock edge at the block's mean arrival, and
+where it times the block flat it should keep a few picoseconds in hand on
+those ports.
 
 Views
 -----
@@ -400,27 +429,28 @@ database with the clock trees built and the SPEF read. It holds plain
 numbers and no Tcl, so it reads without the sign-off tool's ``sdc.tcl`` or
 our own scripts. A port delay is the budget from the table under Port timing,
 given against the clock pin of the register nearest the mean clock arrival
-at SS. In r06 the pixel stream's data bit 0 got:
+at SS. In r10 the pixel stream's data bit 0 got:
 
 .. code-block:: tcl
 
-   set_input_delay 450.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep/arrive_cost[93]$_DFF_P_/CLK}] [get_ports {s_axis_pix_tdata[0]}]
+   set_input_delay 450.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cost/column_bank[10].sums[35]$_DFF_P_/CLK}] [get_ports {s_axis_pix_tdata[0]}]
 
 The SoC must read these SDCs with the netlist and SPEF, since the reference
 pins are inside the block. The budgets then follow the trees' insertion delay
 at every corner.
 
 To rebuild the views, ``make final`` takes the level from synthesis to the
-final database and GDS in ``build/flow`` (about five hours with the ECO
-round), and ``make views`` then writes them from that database and its SPEF.
+final database and GDS in ``build/flow`` (about four hours on a
+15-core machine with 48 GB, most of it in the two routings), and ``make views`` then writes them from that database and its SPEF.
 It runs OpenROAD once per corner for the timing models (``flow/views.tcl``),
 because with two corners loaded the fast model took the slow corner's
 delays, and once more at SS for the shift SDC. The SS session also writes
 the LEF and the functional SDC. The LEF and both SDCs are then read back in
 fresh sessions (``flow/views_check.tcl``). Every pin of the abstract must
 match the database in layer and rectangle, and each SDC must read against
-the netlist without a warning. Only then is the manifest written. On r06
-the whole target took 15 minutes on two threads.
+the netlist without a warning. Only then is the manifest written. In r10
+the whole target took about nine minutes on two threads, beside the
+sign-off run.
 
 ``FLOW_BUILD`` points ``make views`` at another run's folder, which is only
 read, and ``DPE_RUN`` then names the run in the manifest (by default it is
@@ -433,60 +463,42 @@ Note the following when using them:
 
 - The timing models include the clock insertion delay in their arcs. They
   were written with ideal input edges and without clock uncertainty or the
-  SDC's driving cells, so the SoC applies its own. On r06 at SS the setup
-  and hold arcs of the inputs equal the block's own timing without OCV
-  derating, to 0.1 ps. The clock-to-output arcs at 10 fF lie 3 to 5 ps
-  under the derated figures and 24 to 28 ps over the non-derated ones, and
-  the reason has not been found.
+  SDC's driving cells, so the SoC applies its own. In r10 at SS the setup
+  and hold arcs of the inputs give the block's own timing without OCV
+  derating to within 1 ps (``runs/r10_signoff.rst``). The late
+  clock-to-output arcs at 10 fF give 39 to 44 ps less setup margin than
+  the block's own timing, so they err on the safe side. The models hold
+  late clock-to-output delays only, so an output's hold cannot be judged
+  from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The views carry the faults that are still open, listed below.
+- The SPEF and the netlist are those that sign-off judged in r10, and the
+  manifest names the run and the commit.
 
-Not signed off
---------------
+Sign-off
+--------
 
-No whole sign-off run has passed. The last one judged r05 and failed 8 of
-its 28 applicable checks, and none has judged r06 yet. Each failing item
-stands in ``signoff/pending`` with its figure. Slack on paths to and from the
-SRAMs rests on their typical views, derated by 10% each way, and is an
-estimate.
+The whole sign-off run of r10 (``signoff run --record``) ended SIGNOFF
+PASS, with 28 checks passed and frozen, antenna, rebuilt, levels, faults
+and record not applicable. A second whole run with ``--release`` on the
+same database ended SIGNOFF PASS as well. These checks have limits of
+their own:
 
-================  ========================================  ===============================
-check             r05 sign-off                              r06 flow
-================  ========================================  ===============================
-detailed routing  443 shorts between nets and 38 failing    1,378 router violations after
-                  rule items, after the router had left     four passes, not judged
-                  7,042 violations in two passes
-LVS               318 shorts, VDD and VSS to signal nets    not run
-                  among them
-DRC               19 failing rules on M3 to M6 and V3 to    not run
-                  V6, in 160 of 800 windows
-static IR drop    VDD 9.08%, VSS 9.83%, against 3%          not run, same grid
-                  (estimate)
-setup             -24.6 ps at SS, 2 ends                    +28.6 ps
-hold              -22.7 ps at SS, -17.6 ps at TT,           -7.5 ps at FF, 1 end, TT not
-                  -15.3 ps at FF (27 ends)                  analysed
-clock slew at TT  92.2 ps against 60 ps at two clock pins   not analysed
-                  of feature stage one
-slew              299 pins over 320 ps, worst 374.7 ps      33 pins, worst 333.7 ps
-capacitance       28 to 37 pins over 23.04 fF, worst        none
-                  28.1 fF
-constant outputs  the four AXI4-Lite response bits          listed with their reason, not
-                                                            yet judged
-================  ========================================  ===============================
+- The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's
+  sample, and found nothing. 55,723 markers lie in 15 rules that the kit's
+  own blocks break too, which the tool does not judge.
+- The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
+  cells' pins, and extracted no devices. The SRAMs are black boxes by their
+  LEF pins in both.
+- Power, IR drop and slack on paths to and from the SRAMs rest on their
+  typical views, derated by 10% each way, and on their stated powers. They
+  are estimates.
+- Hold passes by +0.15 ps at FF at ``scan_in[2]``, as described under
+  Port timing.
+- Shift-mode power was not measured.
 
-Run r09, a clean build that repeats r08 to its ECO, has a whole sign-off
-run (not recorded) on its routed level without the ECO's changes
-(``runs/r09_clean_build.rst``). It passes DRC on 160 of 800 windows, the
-static IR drop on both rails, structure, clock slew at TT and setup, and
-fails hold (-30.6 ps at SS, -18.7 ps at TT and -13.6 ps at FF, worst at
-``scan_in[2]``), the port skew of the eight output-slot flags (52.5 ps
-against 50 ps), one slew miss (326.3 ps) and up to seven capacitance misses
-(25.1 fF). These are the items that the ECO stage repairs, and the ECO stage
-has not yet ended on r09. The figures elsewhere in this document stay
-those of r05 and r06 until it has.
-
-The routing, LVS and DRC faults of r05 are the router's leftovers, and its
-GDS holds them. The IR drop needs denser M5 and M6 straps, which change the floorplan
-stage and so need a new run. The r06 column shows what the ECO round left on
-the extracted routes, and no sign-off run has checked it yet.
+Before the ECO stage, r09's routed level failed only hold (-30.6 ps at SS,
+worst at ``scan_in[2]``), the port skew of eight output-slot flags (52.5 ps
+against 50 ps), one slew miss (326.3 ps) and up to seven capacitance
+misses (25.1 fF). The ECO stage of r10 repaired all of them
+(``runs/r10_signoff.rst``).

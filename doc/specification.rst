@@ -379,8 +379,8 @@ is 312.12 x 239.76 um and the die 314.28 x 241.92 um.
 The RTL is frozen at the sources of commit a58516c, which synthesize to
 131,831 cells and 16,560 um2 of cell area. The planned size of about 50,000
 placed cells is corrected to about 132,000 synthesized and 150,000 placed
-cells, the level as built with ``LANES`` = 8 (about 149,600 placed in run
-r06). The design was neither padded nor cut to reach either figure. The
+cells, the level as built with ``LANES`` = 8 (154,863 placed in the final
+database of run r10, taps and fill left out). The design was neither padded nor cut to reach either figure. The
 outline above is frozen with the RTL, and ``frozen_die`` in
 ``flow/settings.tcl`` holds it, so the floorplan no longer follows the
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -531,8 +531,10 @@ this grid                                                 2.00%     2.78%     so
 The diagnostic spreads the logic power differently from sign-off, which
 uses the workload's activity, so it serves for comparing grids. On the r05
 grid it read VDD about twice as high as sign-off and VSS about a sixth
-higher. Sign-off's
-drop on the next routed run is the figure of record.
+higher. Sign-off's drop on the routed level is the figure of record: on
+the final database of run r10 it read 1.85% (12.9 mV) on VDD and 2.20%
+(15.4 mV) on VSS, with the worst VSS point north of the last VSS bump row
+as predicted. Both are estimates, since the SRAM powers are.
 
 Clock trees
 ~~~~~~~~~~~

@@ -38,20 +38,27 @@ r09   e108a61   clean build on a new machine,   detailed   +51.7     0         -
                                                 sign-off
                                                 before
                                                 ECO
+r10   8b83df3   r09 continued: ECO with the     GDS,       +60.4     0         +0.15     0         0       16,572 um2  154,863
+                SPEF read first and input-port  sign-off   (sign-    (sign-    (sign-              (deck)
+                hold padded, whole level        PASS       off)      off)      off)
+                routed again
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
-The whole sign-off run of r05 (``r05_routed.rst``, ``signoff.csv``) ended
-SIGNOFF FAIL: 20 checks passed, and structure, routing, ir, drc, lvs,
-slack, clocks and electrical failed; ``signoff/pending`` lists each failing
-item. Its slack figures are setup -24.6 ps and hold -22.7 ps, both at SS.
+The whole sign-off run of record is r10's (``r10_signoff.rst``,
+``signoff.csv``). It ended SIGNOFF PASS with 28 checks passed, setup
++60.4 ps at SS and hold +0.15 ps at FF. The one before it that was
+recorded, r05's, ended SIGNOFF FAIL with structure, routing, ir, drc, lvs,
+slack, clocks and electrical failing.
 
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
-``r09_clean_build.rst``. The whole sign-off run on r09's routed level
-before its ECO failed only hold, the port skew of eight output-slot flags,
-one slew and seven capacitance misses, and pending rows of r05 that no
-longer fail; it was not recorded. The DRC
-column of r05 to r08 is the router's own count after its last pass, and their
-timing is extracted (r07 and r08 before their ECO), with the global-route figures in brackets. Cell area is that of synthesis.
-Cells are counted at the last stage reached, taps left out.
+``r09_clean_build.rst``, ``r10_signoff.rst``. The whole sign-off run on
+r09's routed level before its ECO failed only hold, the port skew of eight
+output-slot flags, one slew and seven capacitance misses, and pending rows
+of r05 that no longer fail; it was not recorded. The DRC column of r05 to
+r09 is the router's own count after its last pass, and their timing is
+extracted (r07 to r09 before their ECO), with the global-route figures in
+brackets. The r10 row gives sign-off's figures, its DRC count that of
+the deck on 160 of the die's 800 windows. Cell area is that of
+synthesis. Cells are counted at the last stage reached, taps left out.
