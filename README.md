@@ -111,7 +111,7 @@ and r10, synthesis to the start of detailed routing took 68 minutes, the
 router 1 h 22 min, the ECO stage with its second routing 1 h 30 min, the
 finish stage 5 minutes and `make signoff CORES=2 SIGNOFF_JOBS=12` on the
 final database 72 minutes. CI runs `make test CORES=8 SIGNOFF_JOBS=6` and
-took 14.8 minutes in a clean clone with an empty HOME on commit e108a61
+took 10.7 minutes in a clean clone with an empty HOME on commit 3095353
 (aim 20, limit 25).
 
 ## Layout of the repository
