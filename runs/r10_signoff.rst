@@ -83,16 +83,26 @@ The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's own
 sample. LVS is traced only, since the kit has no device deck, and the ten
 SRAMs are black boxes by their LEF pins in both.
 
-The hold margin at FF is 0.15 ps, at the scan input ``scan_in[2]``. The ECO
-buffered every hold end fed from an input port to 15 ps over its own
-reading, but that session had SS, TT and FF loaded at once and
-``at_mean_arrival`` picked one reference register for the port delays,
-while sign-off, one corner at a time, picks the register nearest the mean
-at each corner. At FF that register's early arrival sits later than the
-ECO's, and the difference took almost the whole 15 ps. The next ECO should
-judge input-port hold with one corner a session, as sign-off does. A top
-level that reads the block flat should leave a few picoseconds of hold on
-``scan_in`` beyond its own 0 ps minimum input delay.
+The hold margin at FF is 0.15 ps, at the scan input ``scan_in[2]``. Read
+with all three corners loaded, as the ECO reads (a script of its first
+lines on each database, not committed), the end to
+``u_fetch/line_top[67]/SI`` went as follows::
+
+    database            reference register (clk)                              SS      TT      FF (ps)
+    5_2_detail_route    u_stepper/launch_row[4]                               -28.3   -17.1   -12.8
+    6_final             u_stepper/u_divider/stage[0].carry.divisor_copy[2]    +11.9    +5.9    +0.2
+
+The ECO's ``repair_timing`` put two hold buffers on the path (``hold17791``
+and ``hold17792``), judged on estimated parasitics for the nets that it
+changed. Its own pass over the ends fed from input ports, which keeps 15 ps
+of hold on them, then left the end alone, so by the ECO's estimate it had
+at least 15 ps there (the log does not give the end's figure). On the final
+routes sign-off's reference register at FF arrives within 0.1 ps of the one
+above, so the margin was lost between the estimate and the routed wires,
+not in the choice of reference register. The next ECO should judge the
+port ends again after its routing. A top level that reads the block flat
+should leave a few picoseconds of hold on ``scan_in`` beyond its own 0 ps
+minimum input delay.
 
 Own checks and figures
 ----------------------

@@ -69,9 +69,9 @@ power, IR drop and slack at their pins are estimates. The comparison of
 the RTL with the final netlist rests on 20,000 random cycles for 32 of its
 61,261 compare points (bits of `u_cost.sad`), so it is not a full proof
 there. Hold at FF passes by
-0.15 ps at `scan_in[2]`, because the ECO judged input-port hold with all
-corners loaded at once and picked another reference register than
-sign-off does at FF.
+0.15 ps at `scan_in[2]`, because the ECO judged the hold buffers that it
+added there on estimated parasitics, and the routed wires took most of
+its 15 ps margin on input-port ends back.
 
 Known weaknesses: the hold repair is costly (12,282 hold cells, 6,217 of
 them at the top level and 3,101 in the register file behind its 290 clock
