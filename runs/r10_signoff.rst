@@ -77,6 +77,7 @@ routing, DRC, LVS           pass                    pass
 static IR drop              VDD 1.85%, VSS 2.20%    VDD 1.85%, VSS 2.20% (estimate)
 power, workload, TT         146.16 mW               146.23 mW (estimate)
 placed cells                154,612                 154,863
+hold cells                  12,147 (global route)   12,282 (``scripts/cell_classes.tcl``)
 ==========================  ======================  ==================================================
 
 The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's own
