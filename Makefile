@@ -199,7 +199,14 @@ define views_check
 	    > $(VIEW_LOGS)/views_check_$(1).log 2>&1 || { tail -40 $(VIEW_LOGS)/views_check_$(1).log; exit 1; }
 endef
 
-views: $(VIEWS)/manifest.txt
+# From a clean clone the final database comes first. The flow runs in a
+# make of its own ahead of the views, because the final files have no rule
+# here. A run kept elsewhere (FLOW_BUILD) is only read.
+views:
+ifeq ($(FLOW_BUILD),build/flow)
+	$(FLOW) final
+endif
+	@$(MAKE) --no-print-directory $(VIEWS)/manifest.txt
 
 $(VIEWS)/rhinestone_dpe_ss.lib $(VIEWS)/rhinestone_dpe.lef $(VIEWS)/func.sdc &: $(VIEW_FINAL) $(VIEW_SCRIPTS)
 	$(call views_session,SS,func,rhinestone_dpe_ss.lib rhinestone_dpe.lef func.sdc)

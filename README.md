@@ -22,7 +22,9 @@ edge.
 
 This is release 1.0 of the block. Every figure below comes from run r10
 (`runs/r10_signoff.rst`), `make signoff` on commit 8b83df3, which differs
-from this commit only in documents and run records. Its whole sign-off run
+from this commit only in documents, run records and the `views` target,
+which now runs the flow to the final database first, so that `make views`
+works from a clean clone. Its whole sign-off run
 ended SIGNOFF PASS and is recorded in `runs/signoff.csv`. `signoff run
 signoff/rhinestone_dpe.toml --release` on the same files, run beside it,
 also ended SIGNOFF PASS (29 checks, its record check comparing with the
@@ -96,7 +98,7 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 |---|---|
 | `make test` | what CI runs: lint, model check, four-state reset check, bench, mutants and coverage through `signoff`, flow through placement and stitching, floorplan check, early sign-off |
 | `make signoff` | the level from synthesis to GDS, then the whole `signoff run --record` and beside it the own checks on the final database (scan shift, reset on gates, SLVT share, utilization, cell classes, clock report, power sources, cache-to-lane slack), the hand-off views and the port timing report |
-| `make views` | hand-off views from the final database into `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, a flat SDC for each mode and a manifest |
+| `make views` | the flow to the final database where needed, then the hand-off views into `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, a flat SDC for each mode and a manifest |
 | `make port-timing` | one input and one output of each interface against its budget, from the views' Liberty and from the block's own timing, in `build/checks/port_timing.txt` |
 | `make place`, `cts`, `route`, `eco`, `final` | the flow up to each stage |
 | `make bench`, `mutants`, `coverage`, `unit` | the function checks alone |
