@@ -439,10 +439,11 @@ The SoC must read these SDCs with the netlist and SPEF, since the reference
 pins are inside the block. The budgets then follow the trees' insertion delay
 at every corner.
 
-To rebuild the views, ``make final`` takes the level from synthesis to the
-final database and GDS in ``build/flow`` (about four hours on a
-15-core machine with 48 GB, most of it in the two routings), and ``make views`` then writes them from that database and its SPEF.
-It runs OpenROAD once per corner for the timing models (``flow/views.tcl``),
+To rebuild the views, ``make views`` first takes the level from synthesis
+to the final database and GDS in ``build/flow``, where they are missing or
+out of date (about four hours on a 15-core machine with 48 GB, most of it
+in the two routings), and then writes the views from that database and its
+SPEF. It runs OpenROAD once per corner for the timing models (``flow/views.tcl``),
 because with two corners loaded the fast model took the slow corner's
 delays, and once more at SS for the shift SDC. The SS session also writes
 the LEF and the functional SDC. The LEF and both SDCs are then read back in
