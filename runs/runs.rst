@@ -42,6 +42,9 @@ r10   8b83df3   r09 continued: ECO with the     GDS,       +60.4     0         +
                 SPEF read first and input-port  sign-off   (sign-    (sign-    (sign-              (deck)
                 hold padded, whole level        PASS       off)      off)      off)
                 routed again
+r11   b1beae6   fresh clone of release 1.0,     detailed   +1.8      0         +6.4      0         0       16,572 um2  154,622
+                same sources as r10, stopped    routing    (GR)      (GR)      (GR)                router
+                after detailed routing                                                             count
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of record is r10's (``r10_signoff.rst``,
@@ -53,7 +56,7 @@ slack, clocks and electrical failing.
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
-``r09_clean_build.rst``, ``r10_signoff.rst``. The whole sign-off run on
+``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``. The whole sign-off run on
 r09's routed level before its ECO failed only hold, the port skew of eight
 output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to

@@ -21,17 +21,19 @@ edge.
 ## Targets and results
 
 This is release 1.0 of the block. Every figure below comes from run r10
-(`runs/r10_signoff.rst`), `make signoff` on commit 8b83df3, which differs
-from this commit only in documents, run records and the `views` target,
+(`runs/r10_signoff.rst`), `make signoff` on commit 8b83df3. This commit
+differs from 8b83df3 only in documents, run records and the `views` target,
 which now runs the flow to the final database first, so that `make views`
-works from a clean clone. Its whole sign-off run
-ended SIGNOFF PASS and is recorded in `runs/signoff.csv`. `signoff run
+works from a clean clone. The whole sign-off run of r10 ended SIGNOFF PASS
+and is recorded in `runs/signoff.csv`. `signoff run
 signoff/rhinestone_dpe.toml --release` on the same files, run beside it,
 also ended SIGNOFF PASS (29 checks, its record check comparing with the
 recorded figures). Run r10 resumed at the ECO stage the build folder that
 run r09 had started empty on commit e108a61, whose stage inputs up to
-detailed routing are the same files. One uninterrupted `make signoff` from a fresh
-clone has not been run on this commit.
+detailed routing are the same files. One uninterrupted `make signoff` from
+a fresh clone has not been run. Run r11, a fresh clone of commit b1beae6 in
+an empty build folder, repeated r09's logs stage by stage through detailed
+routing and was then stopped (`runs/r11_fresh_clone.rst`).
 
 | target | limit | measured (r10) | from |
 |---|---|---|---|
@@ -107,13 +109,13 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 The build folder is `build/`, and a stage is redone only when the content
 of its inputs changes. `CORES` sets the flow's thread count and
 `SIGNOFF_JOBS` that of `signoff`; the router always takes 14 threads and
-needs about 48 GB. Runs r08 to r10 used `CORES=6` for the flow, and the
-flow repeats its figures only at the same count. On the machine of r09
-and r10, synthesis to the start of detailed routing took 68 minutes, the
-router 1 h 22 min, the ECO stage with its second routing 1 h 30 min, the
-finish stage 5 minutes and `make signoff CORES=2 SIGNOFF_JOBS=12` on the
-final database 72 minutes. CI runs `make test CORES=8 SIGNOFF_JOBS=6` and
-took 10.7 minutes in a clean clone with an empty HOME on commit 3095353
+needs about 48 GB. Runs r08 to r11 used `CORES=6` for the flow, and the
+flow repeats its figures only at the same count. With nothing beside them,
+synthesis to global routing took 42 minutes and the router 53 minutes
+(r11), the ECO stage with its second routing 1 h 30 min and the finish
+stage 5 minutes (r10). `make signoff CORES=2 SIGNOFF_JOBS=12` on the final
+database took 72 minutes (r10). CI runs `make test CORES=8 SIGNOFF_JOBS=6`
+and took 10.7 minutes in a clean clone with an empty HOME on commit 3095353
 (aim 20, limit 25).
 
 ## Layout of the repository
