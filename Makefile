@@ -14,7 +14,7 @@ CHECKED_DB   ?= $(PLACED_DB)
 
 .PHONY: all test ci ci-checks lint unit model cases bench mutants coverage function synth floorplan place check-floorplan \
         early reset-check reset-check-gate cell-classes slvt-share utilization cache-lane-slack clock-report check-cases clean \
-        cts route eco final signoff signoff-checks scan-shift-check views port-timing
+        cts route eco final signoff signoff-checks scan-shift-check views port-timing shift-power
 
 all: place
 
@@ -150,7 +150,7 @@ signoff: final
 
 signoff-checks: final
 	@failed=0; \
-	for check in scan-shift-check reset-check reset-check-gate slvt-share utilization cell-classes clock-report; do \
+	for check in scan-shift-check reset-check reset-check-gate slvt-share utilization cell-classes clock-report shift-power; do \
 	    $(MAKE) --no-print-directory CHECKED_DB=$(FINAL_DB) $$check || failed=1; \
 	done; \
 	python3 -c 'import sys, tomllib; \
@@ -162,6 +162,13 @@ signoff-checks: final
 	DPE_DB=$(FINAL_DB) DPE_SPEF=build/flow/6_final.spef DPE_REPORT=build/checks/cache_lane_slack_final.txt \
 	    $(OPENROAD_CHECK) scripts/cache_lane_slack.tcl || failed=1; \
 	exit $$failed
+
+# Power in scan shift, a vectorless estimate at TT (sign-off measures the
+# functional workload only)
+shift-power:
+	@mkdir -p build/checks
+	DPE_DB=$(FINAL_DB) DPE_SPEF=$(FINAL_DB:.odb=.spef) DPE_REPORT=build/checks/shift_power.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_CHECK) scripts/shift_power.tcl
 
 # Each own check seen to fail on its bad input
 check-cases: place
