@@ -12,7 +12,11 @@ in the specification, section Floorplan.
 
 The block is signed off. Every figure here comes from run r10, whose
 whole sign-off run ended SIGNOFF PASS on commit 8b83df3
-(``runs/r10_signoff.rst``), unless another run is named. The kit's SRAMs
+(``runs/r10_signoff.rst``), unless another run is named. Run r11 built the
+same sources from a fresh clone into an empty folder and ended SIGNOFF PASS
+with the same figures; its final netlist, DEF, SPEF and views equal r10's
+apart from source paths in net names (``runs/r11_fresh_clone.rst``). The
+views to hand over are r11's. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
 and no layout. Figures that rest on them are marked as estimates.
 
@@ -141,17 +145,28 @@ planes, 133 us) at the typical corner, with the run's activity on the final
 netlist. The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
-======  ====================  ======
-mode    power                 run
-======  ====================  ======
-func    146.2 mW (estimate)   r10
-shift   not measured
-======  ====================  ======
+======  =================================  ======
+mode    power                              run
+======  =================================  ======
+func    146.2 mW (estimate, workload)      r10, r11
+shift   24.2 mW (estimate, vectorless)     r11
+======  =================================  ======
 
 Of the 146.2 mW the SRAMs take 87.3 mW (estimate), the clock tree 13.6 mW,
 the registers 13.9 mW and the combinational cells 31.4 mW. Leakage, 1.8 mW,
-is included in these. Sign-off measures the workload in the functional mode
-only, so the shift mode has no figure.
+is included in these.
+
+Sign-off measures the workload in the functional mode only. The shift
+figure comes from ``make shift-power`` (``scripts/shift_power.tcl``) on
+the same final database at TT: both clocks at 100 MHz, ``scan_en`` and
+``scan_mode`` high, and every register and SRAM output changing in half of
+the cycles, as random scan data makes them, carried through the logic by
+the timer. Of the 24.2 mW the registers take 4.3 mW, the clock tree
+2.2 mW, the combinational cells 13.5 mW and the SRAMs 4.3 mW by their
+Liberty views; leakage is 1.7 mW (``runs/r11_shift_power.txt``). The fixed
+SRAM powers below, which sign-off adds in the functional mode, are not
+included; scaled from the functional clock to 100 MHz they would add at
+most 5.5 mW.
 
 Sign-off adds a fixed power to each SRAM instance on top of what its typical
 Liberty view gives. These figures are included in the SRAM power above and
@@ -396,7 +411,12 @@ port                       setup, SS (ps)  hold, FF (ps)
 The hold margin at the scan inputs is thin. The SoC must not let
 ``scan_in`` change before the clock edge at the block's mean arrival, and
 where it times the block flat it should keep a few picoseconds in hand on
-those ports.
+those ports. Inside the block the hold margin is thin at FF as well: in the
+functional mode 5 ends lie below 2 ps and 123 below 5 ps, none below 5 ps at
+TT or SS, and in the shift mode the worst is +4.4 ps at FF
+(``scripts/hold_margin.tcl`` on r10's final database, ``runs/r10_hold_margin.txt``,
+one corner a session). Flat timing of the SoC with other parasitics or
+clock paths may read these ends a few picoseconds worse.
 
 Views
 -----
@@ -450,8 +470,8 @@ the LEF and the functional SDC. The LEF and both SDCs are then read back in
 fresh sessions (``flow/views_check.tcl``). Every pin of the abstract must
 match the database in layer and rectangle, and each SDC must read against
 the netlist without a warning. Only then is the manifest written. In r10
-the whole target took about nine minutes on two threads, beside the
-sign-off run.
+the whole target took about nine minutes on two threads, and in r11 seven
+minutes on six, beside the sign-off run.
 
 ``FLOW_BUILD`` points ``make views`` at another run's folder, which is only
 read, and ``DPE_RUN`` then names the run in the manifest (by default it is
@@ -473,8 +493,8 @@ Note the following when using them:
   from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The SPEF and the netlist are those that sign-off judged in r10, and the
-  manifest names the run and the commit.
+- The SPEF and the netlist are those that sign-off judged in r11, equal to
+  r10's, and the manifest names the run and the commit.
 
 Sign-off
 --------
@@ -496,7 +516,8 @@ their own:
   are estimates.
 - Hold passes by +0.15 ps at FF at ``scan_in[2]``, as described under
   Port timing.
-- Shift-mode power was not measured.
+- Shift-mode power is a vectorless estimate of the project's own script,
+  not a sign-off figure.
 
 Before the ECO stage, r09's routed level failed only hold (-30.6 ps at SS,
 worst at ``scan_in[2]``), the port skew of eight output-slot flags (52.5 ps

@@ -465,7 +465,11 @@ for the 256x64, 3 mW for the 128x64). It comes to about 11.2 mW for a
 window bank, 6.9 mW for a state macro or the reference buffer and 8.5 mW for
 the small 128x64 difference rows. These are estimates, because the SRAM
 models are typical-only. The logic draws the other 58 mW, or 83 mA over the
-56,450 um2 of core outside the macros (1.5 uA/um2).
+56,450 um2 of core outside the macros (1.5 uA/um2). Scan shift at 100 MHz
+draws far less: a vectorless estimate with every register changing in half
+of the cycles gives 24.2 mW at TT on the final database of run r11
+(``make shift-power``), so the grid sized for the workload serves the shift
+mode as well.
 
 =========  ==========================================  =========================================
 Layer      Straps of each rail                         Joined to

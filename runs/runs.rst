@@ -42,14 +42,18 @@ r10   8b83df3   r09 continued: ECO with the     GDS,       +60.4     0         +
                 SPEF read first and input-port  sign-off   (sign-    (sign-    (sign-              (deck)
                 hold padded, whole level        PASS       off)      off)      off)
                 routed again
-r11   b1beae6   fresh clone of release 1.0,     detailed   +1.8      0         +6.4      0         0       16,572 um2  154,622
-                same sources as r10, stopped    routing    (GR)      (GR)      (GR)                router
-                after detailed routing                                                             count
+r11   b1beae6,  fresh clone of release 1.0 in   GDS,       +60.4     0         +0.15     0         0       16,572 um2  154,863
+      e6e9f5b   an empty folder, same sources   sign-off   (sign-    (sign-    (sign-              (deck)
+                as r10; routed, then make       PASS       off)      off)      off)
+                signoff
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
-The whole sign-off run of record is r10's (``r10_signoff.rst``,
-``signoff.csv``). It ended SIGNOFF PASS with 28 checks passed, setup
-+60.4 ps at SS and hold +0.15 ps at FF. The one before it that was
+The whole sign-off run of record is r11's (``r11_fresh_clone.rst``,
+``signoff.csv``), from a fresh clone into an empty folder. It ended SIGNOFF
+PASS with 27 checks passed, setup +60.4 ps at SS and hold +0.15 ps at FF,
+every figure equal to r10's (``r10_signoff.rst``, 28 passed: the lock check
+found no locked copy beside the clone's folder, and passes on the same files
+in the working copy). The one before it that was
 recorded, r05's, ended SIGNOFF FAIL with structure, routing, ir, drc, lvs,
 slack, clocks and electrical failing.
 
@@ -62,6 +66,6 @@ output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to
 r09 is the router's own count after its last pass, and their timing is
 extracted (r07 to r09 before their ECO), with the global-route figures in
-brackets. The r10 row gives sign-off's figures, its DRC count that of
+brackets. The r10 and r11 rows give sign-off's figures, their DRC count that of
 the deck on 160 of the die's 800 windows. Cell area is that of
 synthesis. Cells are counted at the last stage reached, taps left out.

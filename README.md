@@ -12,7 +12,7 @@ exactly two cycles. The level `rhinestone_dpe` is hardened flat on ASAP7 at
 
 ![routed layout of run r10](runs/r10_routed.png)
 
-Final GDS of run r10 (`scripts/gds_picture.py`; M2 blue, M3 red, M4 green,
+Final GDS of run r10, which r11's equals (`scripts/gds_picture.py`; M2 blue, M3 red, M4 green,
 M5 orange, M6 purple, M7 cyan, M8 and M9 grey, SRAM outlines dark). The
 window banks stand in the west and east columns, the sweep-state macros on
 the south edge, and the reference buffer and difference rows on the north
@@ -20,22 +20,27 @@ edge.
 
 ## Targets and results
 
-This is release 1.0 of the block. Every figure below comes from run r10
-(`runs/r10_signoff.rst`), `make signoff` on commit 8b83df3. This commit
-differs from 8b83df3 only in documents, run records and the `views` target,
-which now runs the flow to the final database first, so that `make views`
-works from a clean clone. The whole sign-off run of r10 ended SIGNOFF PASS
-and is recorded in `runs/signoff.csv`. `signoff run
-signoff/rhinestone_dpe.toml --release` on the same files, run beside it,
-also ended SIGNOFF PASS (29 checks, its record check comparing with the
-recorded figures). Run r10 resumed at the ECO stage the build folder that
-run r09 had started empty on commit e108a61, whose stage inputs up to
-detailed routing are the same files. One uninterrupted `make signoff` from
-a fresh clone has not been run. Run r11, a fresh clone of commit b1beae6 in
-an empty build folder, repeated r09's logs stage by stage through detailed
-routing and was then stopped (`runs/r11_fresh_clone.rst`).
+Release 1.0 of the block is commit 3095353, whose README took its figures
+from run r10 (`runs/r10_signoff.rst`), `make signoff` on commit 8b83df3,
+resumed on the databases of run r09. Every figure below now comes from run
+r11 (`runs/r11_fresh_clone.rst`): a fresh clone built into an empty build
+folder by the committed Makefile, through detailed routing on commit
+b1beae6 and then with `make signoff CORES=6 SIGNOFF_JOBS=9` on commit
+e6e9f5b, whose stage inputs are the same files. Its whole sign-off run
+ended SIGNOFF PASS (27 checks; the lock check was not applicable, because
+the command looks for the locked limits beside the project's folder and the
+clone stood elsewhere, and `signoff run --only lock` passes on the same
+files in the working copy) and is recorded in `runs/signoff.csv`, and `signoff run
+signoff/rhinestone_dpe.toml --release` on the same folder ended
+SIGNOFF PASS as well (28 checks, its record check comparing with the
+recorded figures). The design sources of r10 and r11 are the same, and
+so are their final netlist, DEF, SPEF, GDS and timing views, apart from
+source paths in net names and dates, and every figure. This commit differs from e6e9f5b in
+documents, run records and two report scripts: `make shift-power`, run on
+r11's final database, and `scripts/hold_margin.tcl`, run on r10's, which is
+the same layout.
 
-| target | limit | measured (r10) | from |
+| target | limit | measured (r11) | from |
 |---|---|---|---|
 | setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz, no violation | +60.4 ps (func, SS); shift mode +6.50 ns | sign-off `slack` |
 | hold at SS, TT and FF, both modes | no violation | +11.8 ps SS, +5.9 ps TT, +0.15 ps FF | sign-off `slack` |
@@ -49,8 +54,8 @@ routing and was then stopped (`runs/r11_fresh_clone.rst`).
 | scan | 16 chains, shift at 100 MHz | 16 (12 on `clk`, 4 on `s_axil_aclk`), shift through every chain of the final netlist | `scripts/scan_shift_check.sh` |
 | starting utilization | 47% | 46.94% | `scripts/utilization.tcl` |
 | SLVT share | at most 32% | 19.63% | `scripts/slvt_share.tcl` |
-| cache-to-lane setup slack at SS | report | +308.4 ps worst of 32 bank and lane pairs | `runs/r10_cache_lane_slack.txt` |
-| power on the bench workload, TT | report | 146.2 mW, 87.3 mW of it in the SRAMs (estimate); shift mode not measured | sign-off `power` |
+| cache-to-lane setup slack at SS | report | +308.4 ps worst of 32 bank and lane pairs | `runs/r10_cache_lane_slack.txt` (r11 gives the same table) |
+| power at TT | report | 146.2 mW on the bench workload, 87.3 mW of it in the SRAMs (estimate); shift mode 24.2 mW (vectorless estimate) | sign-off `power`; `make shift-power` |
 | size | about 132,000 synthesized, 150,000 placed | 132,284 synthesized, 154,863 placed (taps and fill left out) | sign-off `size`, `placement` |
 
 Figures that involve the SRAMs (power, IR drop, and slack on paths to and
@@ -58,7 +63,7 @@ from them) rest on their typical-only models and are estimates.
 
 ## Status
 
-Signed off. Every check of the sign-off command passes on r10's final
+Signed off. Every check of the sign-off command passes on r11's final
 database, with none pending (`signoff/pending` is empty), and so do the
 own checks: scan shift through all 16 chains of the final netlist, the
 four-state reset check on the RTL and the synthesized netlist, SLVT share,
@@ -75,12 +80,17 @@ the RTL with the final netlist rests on 20,000 random cycles for 32 of its
 there. Hold at FF passes by
 0.15 ps at `scan_in[2]`, because the ECO judged the hold buffers that it
 added there on estimated parasitics, and the routed wires took most of
-its 15 ps margin on input-port ends back.
+its 15 ps margin on input-port ends back. Inside the block the FF hold
+margin is thin too: 5 functional ends lie below 2 ps and 123 below 5 ps
+(`runs/r10_hold_margin.txt`, `scripts/hold_margin.tcl`), so a hold round
+judged on the routed wires, which the ECO stage does not yet have, would be
+the next step before the SoC times the block flat. The shift-mode power is
+a vectorless estimate of the project's own script, not a sign-off figure.
 
 Known weaknesses: the hold repair is costly (12,282 hold cells, 6,217 of
 them at the top level and 3,101 in the register file behind its 290 clock
 gates), and was not reduced. The ECO stage routes the whole level again
-(1 h 14 min in r10), because the incremental form stopped on a pin that a
+(56 minutes in r11, 1 h 14 min in r10), because the incremental form stopped on a pin that a
 later pass's worker edge split (`runs/r09_clean_build.rst`).
 The mutant draw leaves one survivor, the lost reset of `u_cost.sad_valid`,
 a one-cycle pulse that clears itself within the four-cycle reset. The scan
@@ -99,11 +109,12 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: lint, model check, four-state reset check, bench, mutants and coverage through `signoff`, flow through placement and stitching, floorplan check, early sign-off |
-| `make signoff` | the level from synthesis to GDS, then the whole `signoff run --record` and beside it the own checks on the final database (scan shift, reset on gates, SLVT share, utilization, cell classes, clock report, power sources, cache-to-lane slack), the hand-off views and the port timing report |
+| `make signoff` | the level from synthesis to GDS, then the whole `signoff run --record` and beside it the own checks on the final database (scan shift, reset on gates, SLVT share, utilization, cell classes, clock report, shift power, power sources, cache-to-lane slack), the hand-off views and the port timing report |
 | `make views` | the flow to the final database where needed, then the hand-off views into `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, a flat SDC for each mode and a manifest |
 | `make port-timing` | one input and one output of each interface against its budget, from the views' Liberty and from the block's own timing, in `build/checks/port_timing.txt` |
 | `make place`, `cts`, `route`, `eco`, `final` | the flow up to each stage |
 | `make bench`, `mutants`, `coverage`, `unit` | the function checks alone |
+| `make shift-power` | a vectorless power estimate in scan shift at TT on the final database, in `build/checks/shift_power.txt` |
 | `make check-cases` | each own check on its bad input |
 
 The build folder is `build/`, and a stage is redone only when the content
@@ -111,10 +122,10 @@ of its inputs changes. `CORES` sets the flow's thread count and
 `SIGNOFF_JOBS` that of `signoff`; the router always takes 14 threads and
 needs about 48 GB. Runs r08 to r11 used `CORES=6` for the flow, and the
 flow repeats its figures only at the same count. With nothing beside them,
-synthesis to global routing took 42 minutes and the router 53 minutes
-(r11), the ECO stage with its second routing 1 h 30 min and the finish
-stage 5 minutes (r10). `make signoff CORES=2 SIGNOFF_JOBS=12` on the final
-database took 72 minutes (r10). CI runs `make test CORES=8 SIGNOFF_JOBS=6`
+synthesis to global routing took 42 minutes, the router 53 minutes, the ECO
+stage with its second routing 1 h 08 min and the finish stage 5 minutes
+(r11). The sign-off part of `make signoff CORES=6 SIGNOFF_JOBS=9` took
+77 minutes (r11). CI runs `make test CORES=8 SIGNOFF_JOBS=6`
 and took 10.7 minutes in a clean clone with an empty HOME on commit 3095353
 (aim 20, limit 25).
 
