@@ -126,7 +126,7 @@ synthesis to global routing took 42 minutes, the router 53 minutes, the ECO
 stage with its second routing 1 h 08 min and the finish stage 5 minutes
 (r11). The sign-off part of `make signoff CORES=6 SIGNOFF_JOBS=9` took
 77 minutes (r11). CI runs `make test CORES=8 SIGNOFF_JOBS=6`
-and took 10.7 minutes in a clean clone with an empty HOME on commit 3095353
+and took 12.8 minutes in a clean clone with an empty HOME on commit 2b3d515
 (aim 20, limit 25).
 
 ## Layout of the repository
