@@ -290,12 +290,20 @@ for {set round 0} {$round < 4} {incr round} {
 puts "eco: $upsized clock drivers sized up"
 
 # On extracted wires the flow's counts agree with sign-off's, so the ECO
-# repairs to 5% inside the limits and 3 ps of hold. In r07 the margins of
-# settings.tcl (20% and 10 ps) turned 2 slew and 4 capacitance misses into
-# 309 buffers, and 586 new cells in all made the router's first ECO pass
-# as long as a full routing pass (24,453 violations in 54 minutes).
+# repairs to 5% inside the limits. In r07 the margins of settings.tcl (20%
+# and 10 ps) turned 2 slew and 4 capacitance misses into 309 buffers.
+# Hold is repaired to 8 ps. With 3 ps, r11 ended with 123 ends under 5 ps
+# at FF, 79 of them ends that lay between 3 and 5 ps before the ECO and were
+# left alone. The reroute moves hold little: between r11's first routing and
+# its second, 99% of the FF ends under 25 ps moved by less than 1.6 ps, and
+# the ends the ECO left unchanged lost at most 4.3 ps (scripts/hold_margin.tcl
+# on 5_2_detail_route and 6_final, one corner loaded). 8 ps thus leaves
+# about 5 ps after the reroute, the margin that a parent's flat timing takes
+# from a block's hold (4 to 6 ps in the sign-off tool's closing notes, asap7).
+# The cell count weighs little here, since the stage routes the whole level
+# again (see below).
 set eco_electrical_margins {-slew_margin 5 -cap_margin 5}
-set eco_hold_margin 3
+set eco_hold_margin 8
 repair_design {*}$eco_electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -308,10 +316,16 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # the port delays at each corner alone, and the register picked here over
 # all three corners can arrive later (11.3 ps at SS on r09's routes), which
 # makes the port's data look later and its hold better than sign-off's.
+# Nets that the repair has changed are estimated from placement, and on a
+# port's long wire the estimate reads late: in r11 the hold of scan_in[2] to
+# u_fetch/line_top[67]/SI read at least 15 ps here after repair_timing had
+# put two buffers on it, and 0.2 ps on the extracted reroute, which reads
+# the same in a session like this one. Port ends are therefore repaired to
+# 30 ps; their setup slack is checked below, and scan_in[2]'s is 477 ps.
 # Each search's path ends are read at once, since they do not outlive the
 # next search or netlist change (a path end read after a second search
 # crashed the session).
-set port_hold_margin 15.0
+set port_hold_margin 30.0
 proc hold_end_pins {args} {
     set pins {}
     foreach end [find_timing_paths -path_delay min -group_path_count 200 {*}$args] {

@@ -6,6 +6,9 @@
 #
 # A diagnostic: it counts what a hold round after routing would have to
 # mend to leave a given margin. Each end is counted once, at its worst path.
+# DPE_MARGINS sets the margins (default 0 2 5 10 ps); with DPE_ENDS set, every
+# end below the largest margin is written there with its slack, so that two
+# databases can be compared end by end.
 
 proc give_up {message} {
     puts "hold_margin: FAIL, $message"
@@ -27,6 +30,12 @@ foreach {kind file} [list database $::env(DPE_DB) SPEF $::env(DPE_SPEF) SDC $::e
     }
 }
 set margins {0 2 5 10}
+if {[info exists ::env(DPE_MARGINS)]} {
+    set margins [lsort -real $::env(DPE_MARGINS)]
+    if {![llength $margins]} {
+        give_up "DPE_MARGINS is empty"
+    }
+}
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings.tcl
@@ -86,4 +95,12 @@ foreach row [lrange $rows 0 9] {
     puts $channel [format "  %+7.2f ps  %s  from %s" $slack [string map {\\ {}} $pin] [string map {\\ {}} $start]]
 }
 close $channel
+if {[info exists ::env(DPE_ENDS)]} {
+    set channel [open $::env(DPE_ENDS) w]
+    foreach row $rows {
+        lassign $row slack pin start
+        puts $channel [format "%.2f %s %s" $slack [string map {\\ {}} $pin] [string map {\\ {}} $start]]
+    }
+    close $channel
+}
 puts "hold_margin: [llength $rows] ends below $limit ps, report in $::env(DPE_REPORT)"
