@@ -10,13 +10,14 @@ and the scan ports are on the south edge. The behaviour at the ports is
 specified in the interface document, and the reasons for the floorplan are
 in the specification, section Floorplan.
 
-The block is signed off. Every figure here comes from run r10, whose
-whole sign-off run ended SIGNOFF PASS on commit 8b83df3
-(``runs/r10_signoff.rst``), unless another run is named. Run r11 built the
-same sources from a fresh clone into an empty folder and ended SIGNOFF PASS
-with the same figures; its final netlist, DEF, SPEF and views equal r10's
-apart from source paths in net names (``runs/r11_fresh_clone.rst``). The
-views to hand over are r11's. The kit's SRAMs
+The block is signed off. Every figure here comes from run r12, whose
+whole sign-off run ended SIGNOFF PASS on commit b8b6251
+(``runs/r12_hold_margin.rst``), unless another run is named. r12 took the
+databases of run r11 up to detailed routing and redid the ECO with hold
+repaired to 8 ps inside the block and 30 ps at ends fed from input ports.
+r11 had built release 1.0 from a fresh clone into an empty folder and
+ended SIGNOFF PASS with the figures of run r10
+(``runs/r11_fresh_clone.rst``). The views to hand over are r12's. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
 and no layout. Figures that rest on them are marked as estimates.
 
@@ -31,7 +32,7 @@ die            314.28 x 241.92 um (76,030.6 um2), origin at the south-west
 core           312.12 x 239.76 um, 1.08 um inside the die on each side
 aspect ratio   1.3:1, wider east-west
 macros         ten, 18,380 um2
-utilization    46.94% at the start, 52.53% in the final database of r10
+utilization    46.94% at the start, 52.61% in the final database of r12
                with the tree, repair and ECO cells
 =============  ===========================================================
 
@@ -148,22 +149,22 @@ power is left out.
 ======  =================================  ======
 mode    power                              run
 ======  =================================  ======
-func    146.2 mW (estimate, workload)      r10, r11
-shift   24.2 mW (estimate, vectorless)     r11
+func    146.3 mW (estimate, workload)      r12
+shift   24.3 mW (estimate, vectorless)     r12
 ======  =================================  ======
 
-Of the 146.2 mW the SRAMs take 87.3 mW (estimate), the clock tree 13.6 mW,
-the registers 13.9 mW and the combinational cells 31.4 mW. Leakage, 1.8 mW,
-is included in these.
+Of r10's 146.2 mW the SRAMs took 87.3 mW (estimate), the clock tree
+13.6 mW, the registers 13.9 mW and the combinational cells 31.4 mW, leakage,
+1.8 mW, included; r12's total is 0.1 mW higher and was not split.
 
 Sign-off measures the workload in the functional mode only. The shift
 figure comes from ``make shift-power`` (``scripts/shift_power.tcl``) on
 the same final database at TT: both clocks at 100 MHz, ``scan_en`` and
 ``scan_mode`` high, and every register and SRAM output changing in half of
 the cycles, as random scan data makes them, carried through the logic by
-the timer. Of the 24.2 mW the registers take 4.3 mW, the clock tree
+the timer. Of the 24.3 mW the registers take 4.3 mW, the clock tree
 2.2 mW, the combinational cells 13.5 mW and the SRAMs 4.3 mW by their
-Liberty views; leakage is 1.7 mW (``runs/r11_shift_power.txt``). The fixed
+Liberty views; leakage is 1.7 mW (``runs/r12_shift_power.txt``). The fixed
 SRAM powers below, which sign-off adds in the functional mode, are not
 included; scaled from the functional clock to 100 MHz they would add at
 most 5.5 mW.
@@ -187,8 +188,8 @@ meets the specification's limit of 3% per rail:
 ====  ================================  ================  ======
 rail  drop                              worst place (um)  run
 ====  ================================  ================  ======
-VDD   1.85%, 12.9 mV (estimate)         (45.3, 92.6)      r10
-VSS   2.20%, 15.4 mV (estimate)         (119.8, 214.4)    r10
+VDD   1.87%, 13.1 mV (estimate)         (45.3, 92.6)      r12
+VSS   2.20%, 15.4 mV (estimate)         (119.8, 214.4)    r12
 ====  ================================  ================  ======
 
 The worst VDD point is a clock buffer of bank 0 at the edge of the west
@@ -215,31 +216,33 @@ left out, midway between the early and the late arrival. The SoC balances
 the registers that drive and take the block's ports to these figures,
 because the port budgets count from them.
 
-===============  ========  ========  =================================
+===============  ========  ========  =============================
 clock            SS        FF        port registers from the mean,
-                                     SS and FF (limit)
-===============  ========  ========  =================================
-``clk``          451.5 ps  274.6 ps  22.6 and 14.6 ps (50 ps)
-``s_axil_aclk``  492.9 ps  297.1 ps  12.0 and 7.8 ps (100 ps)
-===============  ========  ========  =================================
+                                     SS (limit)
+===============  ========  ========  =============================
+``clk``          450.8 ps  274.1 ps  22.9 ps (50 ps)
+``s_axil_aclk``  493.1 ps  297.2 ps  11.8 ps (100 ps)
+===============  ========  ========  =============================
 
-The two means lie 41.4 ps apart at SS and 22.6 ps apart at FF. The paths
-between the clocks are timed with both trees as built, so this offset is
-inside the block's own slack. At TT the means are 338.7 and 367.8 ps. The
-clock report of r10 (``scripts/clock_report.tcl``) gives the spread behind
-the means:
+The means are those of the project's clock report on r12's final database
+(``scripts/clock_report.tcl``), the port-register figures those of r12's
+sign-off; r10's sign-off read 14.6 and 7.8 ps at FF, and r12's FF figure
+was not kept. The two means lie 42.3 ps apart at SS and 23.1 ps apart at
+FF. The paths between the clocks are timed with both trees as built, so
+this offset is inside the block's own slack. At TT the means are 338.2 and
+368.0 ps. The clock report of r12 gives the spread behind the means:
 
 ===============  ======  ==================  ======  ==========
 clock            corner  registers (ps)      skew    worst slew
 ===============  ======  ==================  ======  ==========
-``clk``          SS      416.6 to 526.0      109.4   49.1
-``clk``          FF      255.1 to 318.1      63.0    41.6
-``s_axil_aclk``  SS      486.1 to 504.9      18.9    31.2
-``s_axil_aclk``  FF      292.2 to 304.9      12.7    22.8
+``clk``          SS      415.6 to 525.9      110.3   47.7
+``clk``          FF      254.4 to 319.2      64.8    39.9
+``s_axil_aclk``  SS      486.3 to 504.9      18.6    31.2
+``s_axil_aclk``  FF      292.3 to 304.8      12.5    22.8
 ===============  ======  ==================  ======  ==========
 
-The SRAM clock pins arrive 54 to 107 ps ahead of the ``clk`` mean at SS,
-which keeps the macros' input hold. The clock slew at TT is 43.3 ps at
+The SRAM clock pins arrive 54 to 104 ps ahead of the ``clk`` mean at SS,
+which keeps the macros' input hold. The clock slew at TT is 41.7 ps at
 most, against 60 ps.
 
 Resets
@@ -294,7 +297,7 @@ in each cycle. In a cycle in which ``feat_out_valid`` is high,
 ``feat_out_data`` and ``feat_out_sideband`` equal the input of two cycles
 earlier, and between valid beats they hold their last value. The testbench
 measured a latency of 2 on each word, on the RTL and on the final netlist
-(r10 sign-off).
+(r12 sign-off).
 
 No reset reaches the pass-through, so the bus keeps running through a reset
 of either domain. Since nothing in it is reset, ``feat_out_valid`` is defined
@@ -338,11 +341,10 @@ The pass-through registers are on the core chains (chain 0 of r09 starts at
 carries shift data, not the feature bus.
 
 The shift check simulates a pattern through each of the 16 chains of the
-final netlist of r10, and it passes. It runs without delays, so it proves
+final netlist of r12, and it passes. It runs without delays, so it proves
 the chain order and polarity, and shift timing is left to the shift mode's
-static timing. In r10 that mode has +6.50 ns of setup slack at SS. Its hold
-slack is +0.15 ps at FF, at ``scan_in[2]``, the same as the functional
-mode's (see Port timing).
+static timing. In r12 that mode has +6.50 ns of setup slack at SS and its
+worst hold is +6.6 ps at FF (``runs/r12_hold_margin.txt``).
 
 Port timing
 -----------
@@ -374,22 +376,25 @@ The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDC gives each delay against the register clock pin
 nearest the mean arrival at each corner, using ``at_mean_arrival`` from the
 sign-off tool. As an example at SS, a ``clk`` edge at the pin reaches the
-registers 451.5 ps later. A pixel input may then reach its pin up to
-450 ps after that, at 901.5 ps, and a depth output must be at its pin by
-1,000 + 451.5 - 400 = 1,051.5 ps, less the 30 ps setup uncertainty. The SoC's
+registers 450.8 ps later. A pixel input may then reach its pin up to
+450 ps after that, at 900.8 ps, and a depth output must be at its pin by
+1,000 + 450.8 - 400 = 1,050.8 ps, less the 30 ps setup uncertainty. The SoC's
 registers at the other end of each port are clocked at the same insertion
 delay, so the two shares add up to one cycle.
 
-The whole sign-off run of r10 gives, with the mode's derating, uncertainty
-and drivers:
+The whole sign-off run of r12 and the project's hold report on its final
+database give, with the mode's derating, uncertainty and drivers:
 
 ===========================  ==============================================
-at the ports                 r10 sign-off
+at the ports                 r12
 ===========================  ==============================================
-register to output, setup    +86.8 ps at SS, at ``m_axis_depth_tvalid``
-register to output, hold     +41.6 ps at FF, at ``feat_out_data[110]``
-input to register, hold      +0.15 ps at FF and +5.9 ps at TT, from
+register to output, setup    +83.0 ps at SS, at ``m_axis_depth_tvalid``
+                             (sign-off)
+register to output, hold     +41.8 ps at FF, at ``feat_out_data[110]``
+                             (sign-off)
+input to register, hold      +17.3 ps at FF and +24.1 ps at TT, from
                              ``scan_in[2]`` to ``u_fetch/line_top[67]``
+                             (``scripts/hold_margin.tcl``)
 ===========================  ==============================================
 
 The port timing report (``make port-timing``) sets one port of each
@@ -398,25 +403,26 @@ interface against its budget, with the same derating:
 =========================  ==============  ==============
 port                       setup, SS (ps)  hold, FF (ps)
 =========================  ==============  ==============
-``s_axis_pix_tdata[0]``    +233.5          +25.5
-``s_axis_pix_tready``      +209.0          +48.7
-``m_axis_depth_tready``    +96.9           +47.5
-``m_axis_depth_tdata[0]``  +306.6          +115.4
-``s_axil_wdata[0]``        +819.5          +20.7
-``s_axil_rdata[0]``        +885.8          +74.5
-``feat_in_data[0]``        +128.2          +35.7
-``feat_out_data[0]``       +306.1          +43.9
+``s_axis_pix_tdata[0]``    +233.8          +36.1
+``s_axis_pix_tready``      +205.7          +48.5
+``m_axis_depth_tready``    +95.0           +48.1
+``m_axis_depth_tdata[0]``  +307.1          +114.1
+``s_axil_wdata[0]``        +798.7          +30.0
+``s_axil_rdata[0]``        +885.5          +74.5
+``feat_in_data[0]``        +127.9          +37.1
+``feat_out_data[0]``       +305.4          +43.3
 =========================  ==============  ==============
 
-The hold margin at the scan inputs is thin. The SoC must not let
-``scan_in`` change before the clock edge at the block's mean arrival, and
-where it times the block flat it should keep a few picoseconds in hand on
-those ports. Inside the block the hold margin is thin at FF as well: in the
-functional mode 5 ends lie below 2 ps and 123 below 5 ps, none below 5 ps at
-TT or SS, and in the shift mode the worst is +4.4 ps at FF
-(``scripts/hold_margin.tcl`` on r10's final database, ``runs/r10_hold_margin.txt``,
-one corner a session). Flat timing of the SoC with other parasitics or
-clock paths may read these ends a few picoseconds worse.
+The ECO stage repairs hold to 8 ps inside the block and to 30 ps at ends
+fed from input ports, judged on the extracted routes, so that the block
+keeps a margin for flat timing of the SoC, which with other parasitics or
+clock paths may read its hold a few picoseconds worse. On r12's final
+database no functional end lies below 5 ps at FF (worst +5.3 ps, 60 below
+8 ps), none below 10 ps at TT or SS, the shift mode's worst is +6.6 ps at
+FF, and the ends fed from input ports keep at least +17.3 ps at FF
+(``scripts/hold_margin.tcl``, one corner a session,
+``runs/r12_hold_margin.txt``). The SoC must not let an input change before
+the clock edge at the block's mean arrival.
 
 Views
 -----
@@ -493,16 +499,17 @@ Note the following when using them:
   from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The SPEF and the netlist are those that sign-off judged in r11, equal to
-  r10's, and the manifest names the run and the commit.
+- The SPEF and the netlist are those that sign-off judged in r12, and the
+  manifest names the run and the commit.
 
 Sign-off
 --------
 
-The whole sign-off run of r10 (``signoff run --record``) ended SIGNOFF
-PASS, with 28 checks passed and frozen, antenna, rebuilt, levels, faults
-and record not applicable. A second whole run with ``--release`` on the
-same database ended SIGNOFF PASS as well. These checks have limits of
+The whole sign-off run of r12 (``signoff run --record``) ended SIGNOFF
+PASS, with 28 checks passed. On r10's database, which release 1.0
+carries, a second whole run with ``--release`` ended SIGNOFF PASS as well;
+the same run on r12's database did not finish before the machine was
+replaced, and its verdict was not read. These checks have limits of
 their own:
 
 - The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's
@@ -514,8 +521,6 @@ their own:
 - Power, IR drop and slack on paths to and from the SRAMs rest on their
   typical views, derated by 10% each way, and on their stated powers. They
   are estimates.
-- Hold passes by +0.15 ps at FF at ``scan_in[2]``, as described under
-  Port timing.
 - Shift-mode power is a vectorless estimate of the project's own script,
   not a sign-off figure.
 

@@ -379,8 +379,8 @@ is 312.12 x 239.76 um and the die 314.28 x 241.92 um.
 The RTL is frozen at the sources of commit a58516c, which synthesize to
 131,831 cells and 16,560 um2 of cell area. The planned size of about 50,000
 placed cells is corrected to about 132,000 synthesized and 150,000 placed
-cells, the level as built with ``LANES`` = 8 (154,863 placed in the final
-database of run r10, taps and fill left out). The design was neither padded nor cut to reach either figure. The
+cells, the level as built with ``LANES`` = 8 (155,652 placed in the final
+database of run r12, taps and fill left out). The design was neither padded nor cut to reach either figure. The
 outline above is frozen with the RTL, and ``frozen_die`` in
 ``flow/settings.tcl`` holds it, so the floorplan no longer follows the
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -442,13 +442,13 @@ The window banks feed the eight lanes across the fetch network, the
 longest reach in the floorplan. Each path takes three register stages:
 from the macro's read to the bank's word register, from the word to the
 fetch line registers, and from the line registers through the select
-network into a lane's pair registers. On the final database of run r10,
-with its extracted parasitics at SS (``runs/r10_cache_lane_slack.txt``),
+network into a lane's pair registers. On the final database of run r12,
+with its extracted parasitics at SS (``runs/r12_cache_lane_slack.txt``),
 every one of the 32 bank and lane pairs has positive setup slack, from
-+308.4 ps (banks 2 and 3 to lane 6) to +415.6 ps (banks 0 and 1 to lane 1).
++307.0 ps (banks 2 and 3 to lane 6) to +415.5 ps (banks 0 and 1 to lane 1).
 The third stage sets the figure of every pair, and the two banks of a
 column share its line registers, so they read alike. The first two stages
-have at least +612.7 and +379.9 ps. The first starts at the SRAM's typical
+have at least +614.0 and +382.0 ps. The first starts at the SRAM's typical
 view, so its figure is an estimate.
 
 Power
@@ -467,7 +467,7 @@ the small 128x64 difference rows. These are estimates, because the SRAM
 models are typical-only. The logic draws the other 58 mW, or 83 mA over the
 56,450 um2 of core outside the macros (1.5 uA/um2). Scan shift at 100 MHz
 draws far less: a vectorless estimate with every register changing in half
-of the cycles gives 24.2 mW at TT on the final database of run r11
+of the cycles gives 24.3 mW at TT on the final database of run r12
 (``make shift-power``), so the grid sized for the workload serves the shift
 mode as well.
 
@@ -536,7 +536,7 @@ The diagnostic spreads the logic power differently from sign-off, which
 uses the workload's activity, so it serves for comparing grids. On the r05
 grid it read VDD about twice as high as sign-off and VSS about a sixth
 higher. Sign-off's drop on the routed level is the figure of record: on
-the final database of run r10 it read 1.85% (12.9 mV) on VDD and 2.20%
+the final database of run r12 it read 1.87% (13.1 mV) on VDD and 2.20%
 (15.4 mV) on VSS, with the worst VSS point north of the last VSS bump row
 as predicted. Both are estimates, since the SRAM powers are.
 
@@ -549,6 +549,15 @@ a 1 ns path. The SRAM clock pins are left off the tree while it is built
 and are then hung on it at an arrival that keeps the macros' 50 ps input
 hold to a buffer or two per pin. LVT is the flavour of flops and clock
 buffers, and SLVT stays under 32% of the cells.
+
+Hold is repaired at SS, TT and FF, the corners that sign-off checks, and
+the block keeps about 5 ps of hold after routing at every corner, since a
+parent that times the block flat reads its internal hold some picoseconds
+worse. The ECO stage repairs hold on the extracted routes to 8 ps, and ends
+fed from input ports to 30 ps, because a port's long wire is estimated late
+until it is routed; the second routing then moves hold by less than 2 ps at
+most ends. Run r12 ended at +5.3 ps at FF, +12.4 ps at TT and +18.0 ps at SS
+(``runs/r12_hold_margin.rst``).
 
 Design review and the issues found since are listed in
 ``doc/design_review.rst``.

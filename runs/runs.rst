@@ -46,11 +46,17 @@ r11   b1beae6,  fresh clone of release 1.0 in   GDS,       +60.4     0         +
       e6e9f5b   an empty folder, same sources   sign-off   (sign-    (sign-    (sign-              (deck)
                 as r10; routed, then make       PASS       off)      off)      off)
                 signoff
+r12   b8b6251   ECO hold 8 ps, port ends 30 ps; GDS,       +59.0     0         +5.3      0         0       16,572 um2  155,652
+                restart from r11's databases    sign-off   (sign-    (sign-    (sign-              (deck)
+                                                PASS       off)      off)      off)
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
-The whole sign-off run of record is r11's (``r11_fresh_clone.rst``,
-``signoff.csv``), from a fresh clone into an empty folder. It ended SIGNOFF
-PASS with 27 checks passed, setup +60.4 ps at SS and hold +0.15 ps at FF,
+The whole sign-off run of record is r12's (``r12_hold_margin.rst``,
+``signoff.csv``), which redid the ECO and finish stages of r11 with hold
+margins of 8 ps inside the block and 30 ps at input-port ends. It ended
+SIGNOFF PASS with 28 checks passed, setup +59.0 ps at SS and hold +5.3 ps
+at FF. r11, from a fresh clone into an empty folder, ended SIGNOFF PASS
+with 27 checks passed, setup +60.4 ps at SS and hold +0.15 ps at FF,
 every figure equal to r10's (``r10_signoff.rst``, 28 passed: the lock check
 found no locked copy beside the clone's folder, and passes on the same files
 in the working copy). The one before it that was
@@ -60,12 +66,13 @@ slack, clocks and electrical failing.
 Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
-``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``. The whole sign-off run on
+``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``,
+``r12_hold_margin.rst``. The whole sign-off run on
 r09's routed level before its ECO failed only hold, the port skew of eight
 output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to
 r09 is the router's own count after its last pass, and their timing is
 extracted (r07 to r09 before their ECO), with the global-route figures in
-brackets. The r10 and r11 rows give sign-off's figures, their DRC count that of
+brackets. The r10 to r12 rows give sign-off's figures, their DRC count that of
 the deck on 160 of the die's 800 windows. Cell area is that of
 synthesis. Cells are counted at the last stage reached, taps left out.

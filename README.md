@@ -10,9 +10,9 @@ exactly two cycles. The level `rhinestone_dpe` is hardened flat on ASAP7 at
 1.0 GHz with ten SRAM macros, in a 314.28 x 241.92 um outline
 (`doc/specification.rst`, `doc/interface.rst`, `doc/integration.rst`).
 
-![routed layout of run r10](runs/r10_routed.png)
+![routed layout of run r12](runs/r12_routed.png)
 
-Final GDS of run r10, which r11's equals (`scripts/gds_picture.py`; M2 blue, M3 red, M4 green,
+Final GDS of run r12 (`scripts/gds_picture.py`; M2 blue, M3 red, M4 green,
 M5 orange, M6 purple, M7 cyan, M8 and M9 grey, SRAM outlines dark). The
 window banks stand in the west and east columns, the sweep-state macros on
 the south edge, and the reference buffer and difference rows on the north
@@ -21,55 +21,57 @@ edge.
 ## Targets and results
 
 Release 1.0 of the block is commit 3095353, whose README took its figures
-from run r10 (`runs/r10_signoff.rst`), `make signoff` on commit 8b83df3,
-resumed on the databases of run r09. Every figure below now comes from run
-r11 (`runs/r11_fresh_clone.rst`): a fresh clone built into an empty build
-folder by the committed Makefile, through detailed routing on commit
-b1beae6 and then with `make signoff CORES=6 SIGNOFF_JOBS=9` on commit
-e6e9f5b, whose stage inputs are the same files. Its whole sign-off run
-ended SIGNOFF PASS (27 checks; the lock check was not applicable, because
-the command looks for the locked limits beside the project's folder and the
-clone stood elsewhere, and `signoff run --only lock` passes on the same
-files in the working copy) and is recorded in `runs/signoff.csv`, and `signoff run
-signoff/rhinestone_dpe.toml --release` on the same folder ended
-SIGNOFF PASS as well (28 checks, its record check comparing with the
-recorded figures). The design sources of r10 and r11 are the same, and
-so are their final netlist, DEF, SPEF, GDS and timing views, apart from
-source paths in net names and dates, and every figure. This commit differs from e6e9f5b in
-documents, run records and two report scripts: `make shift-power`, run on
-r11's final database, and `scripts/hold_margin.tcl`, run on r10's, which is
-the same layout.
+from run r10 (`runs/r10_signoff.rst`); run r11 then built the same sources
+from a fresh clone into an empty build folder and gave the same databases
+and figures (`runs/r11_fresh_clone.rst`). Every figure below now comes
+from run r12 (`runs/r12_hold_margin.rst`), `make signoff CORES=6
+SIGNOFF_JOBS=9` on commit b8b6251, which differs from the release in the
+ECO stage's hold margins (8 ps on the extracted routes, 30 ps at ends fed
+from input ports) and in one report script. r12 ran in a clone of b8b6251
+whose build folder was a copy of r11's, so the stages up to detailed
+routing, whose inputs b8b6251 does not change, were kept, and the ECO and
+finish stages and the whole sign-off run were redone. A single `make
+signoff` from an empty folder has not been run on b8b6251. Its whole
+sign-off run ended SIGNOFF PASS (28 checks) and is recorded in
+`runs/signoff.csv`. A `signoff run signoff/rhinestone_dpe.toml --release`
+on the same folder was still running when the machine was replaced, and
+its verdict was not read (release 1.0's own passed). This commit differs from b8b6251 in
+documents and run records only.
 
-| target | limit | measured (r11) | from |
+| target | limit | measured (r12) | from |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz, no violation | +60.4 ps (func, SS); shift mode +6.50 ns | sign-off `slack` |
-| hold at SS, TT and FF, both modes | no violation | +11.8 ps SS, +5.9 ps TT, +0.15 ps FF | sign-off `slack` |
-| clock slew at TT | 60 ps | 43.3 ps | sign-off `clocks` |
-| port registers from the mean arrival | 50 ps (`clk`), 100 ps (`s_axil_aclk`) | 22.6 ps (`clk`), 12.0 ps (`s_axil_aclk`) at SS | sign-off `clocks` |
+| setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz, no violation | +59.0 ps (func, SS); shift mode +6.50 ns | sign-off `slack` |
+| hold at SS, TT and FF, both modes | no violation | +18.0 ps SS, +12.4 ps TT, +5.3 ps FF | sign-off `slack` |
+| clock slew at TT | 60 ps | 41.7 ps | sign-off `clocks` |
+| port registers from the mean arrival | 50 ps (`clk`), 100 ps (`s_axil_aclk`) | 22.9 ps (`clk`), 11.8 ps (`s_axil_aclk`) at SS | sign-off `clocks` |
 | slew, capacitance | 320 ps, 23.04 fF | no violation | sign-off `electrical` |
 | routing, DRC, LVS (traced; the kit has no device deck) | no violation | none | sign-off `routing`, `drc`, `lvs` |
-| static IR drop per rail, from the bump points | 3% | VDD 1.85%, VSS 2.20% (estimate) | sign-off `ir` |
+| static IR drop per rail, from the bump points | 3% | VDD 1.87%, VSS 2.20% (estimate) | sign-off `ir` |
 | throughput, one plane of four views | 522.2 cycles | 514.5 on the RTL and on the final netlist | bench `workload`, sign-off `bench`, `gatesim` |
 | feature bus latency | exactly 2 | 2 on the RTL and on the final netlist | bench `feature`, sign-off `bench`, `gatesim` |
 | scan | 16 chains, shift at 100 MHz | 16 (12 on `clk`, 4 on `s_axil_aclk`), shift through every chain of the final netlist | `scripts/scan_shift_check.sh` |
 | starting utilization | 47% | 46.94% | `scripts/utilization.tcl` |
-| SLVT share | at most 32% | 19.63% | `scripts/slvt_share.tcl` |
-| cache-to-lane setup slack at SS | report | +308.4 ps worst of 32 bank and lane pairs | `runs/r10_cache_lane_slack.txt` (r11 gives the same table) |
-| power at TT | report | 146.2 mW on the bench workload, 87.3 mW of it in the SRAMs (estimate); shift mode 24.2 mW (vectorless estimate) | sign-off `power`; `make shift-power` |
-| size | about 132,000 synthesized, 150,000 placed | 132,284 synthesized, 154,863 placed (taps and fill left out) | sign-off `size`, `placement` |
+| SLVT share | at most 32% | 19.53% | `scripts/slvt_share.tcl` |
+| cache-to-lane setup slack at SS | report | +307.0 ps worst of 32 bank and lane pairs | `runs/r12_cache_lane_slack.txt` |
+| power at TT | report | 146.3 mW on the bench workload, 87.3 mW of it in the SRAMs (estimate); shift mode 24.3 mW (vectorless estimate) | sign-off `power`; `make shift-power` |
+| size | about 132,000 synthesized, 150,000 placed | 132,284 synthesized, 155,652 placed (taps and fill left out) | sign-off `size`, `placement` |
 
 Figures that involve the SRAMs (power, IR drop, and slack on paths to and
 from them) rest on their typical-only models and are estimates.
 
 ## Status
 
-Signed off. Every check of the sign-off command passes on r11's final
+Signed off. Every check of the sign-off command passes on r12's final
 database, with none pending (`signoff/pending` is empty), and so do the
 own checks: scan shift through all 16 chains of the final netlist, the
 four-state reset check on the RTL and the synthesized netlist, SLVT share,
 starting utilization, the power sources against the grid, and the
 cache-to-lane slack on the final SPEF. The hand-off views, with their
 manifest, were written from the same database (`doc/integration.rst`).
+Hold at FF keeps +5.3 ps inside the block and +17.3 ps at the ends fed
+from input ports, with no functional end below 5 ps
+(`runs/r12_hold_margin.txt`), so that the block leaves the few
+picoseconds that flat SoC timing takes from it.
 
 What sign-off does not cover: the DRC deck ran on 160 of the die's 800
 windows, the sign-off tool's sample. LVS is traced only, because the kit has
@@ -77,21 +79,15 @@ no device deck. The SRAMs have no layout and typical-only models, so
 power, IR drop and slack at their pins are estimates. The comparison of
 the RTL with the final netlist rests on 20,000 random cycles for 32 of its
 61,261 compare points (bits of `u_cost.sad`), so it is not a full proof
-there. Hold at FF passes by
-0.15 ps at `scan_in[2]`, because the ECO judged the hold buffers that it
-added there on estimated parasitics, and the routed wires took most of
-its 15 ps margin on input-port ends back. Inside the block the FF hold
-margin is thin too: 5 functional ends lie below 2 ps and 123 below 5 ps
-(`runs/r10_hold_margin.txt`, `scripts/hold_margin.tcl`), so a hold round
-judged on the routed wires, which the ECO stage does not yet have, would be
-the next step before the SoC times the block flat. The shift-mode power is
-a vectorless estimate of the project's own script, not a sign-off figure.
+there. The shift-mode power is a vectorless estimate of the project's own
+script, not a sign-off figure. r12 kept r11's databases up to detailed
+routing, and a single `make signoff` from an empty folder has not yet
+ended on b8b6251.
 
-Known weaknesses: the hold repair is costly (12,282 hold cells, 6,217 of
-them at the top level and 3,101 in the register file behind its 290 clock
-gates), and was not reduced. The ECO stage routes the whole level again
-(56 minutes in r11, 1 h 14 min in r10), because the incremental form stopped on a pin that a
-later pass's worker edge split (`runs/r09_clean_build.rst`).
+Known weaknesses: the hold repair is costly (12,876 hold cells, against
+8,070 in r05), and was not reduced. The ECO stage routes the whole level
+again (1 h 07 min in r12), because the incremental form stopped on a pin
+that a later pass's worker edge split (`runs/r09_clean_build.rst`).
 The mutant draw leaves one survivor, the lost reset of `u_cost.sad_valid`,
 a one-cycle pulse that clears itself within the four-cycle reset. The scan
 shift check simulates with two-state values and no delays, so it proves
@@ -122,12 +118,13 @@ of its inputs changes. `CORES` sets the flow's thread count and
 `SIGNOFF_JOBS` that of `signoff`; the router always takes 14 threads and
 needs about 48 GB. Runs r08 to r11 used `CORES=6` for the flow, and the
 flow repeats its figures only at the same count. With nothing beside them,
-synthesis to global routing took 42 minutes, the router 53 minutes, the ECO
-stage with its second routing 1 h 08 min and the finish stage 5 minutes
-(r11). The sign-off part of `make signoff CORES=6 SIGNOFF_JOBS=9` took
-77 minutes (r11). CI runs `make test CORES=8 SIGNOFF_JOBS=6`
-and took 12.8 minutes in a clean clone with an empty HOME on commit 2b3d515
-(aim 20, limit 25).
+synthesis to global routing took 42 minutes, the router 53 minutes and the
+finish stage 5 minutes (r11), and the ECO stage with its second routing
+1 h 20 min (r12). The sign-off part of `make signoff CORES=6
+SIGNOFF_JOBS=9` took 77 minutes (r12). CI runs `make test CORES=8
+SIGNOFF_JOBS=6` and took 12.8 minutes alone in a clean clone with an empty
+HOME on commit 2b3d515, and 21.9 minutes on b8b6251 beside a flow run's
+synthesis and placement (aim 20, limit 25).
 
 ## Layout of the repository
 
