@@ -49,6 +49,10 @@ r11   b1beae6,  fresh clone of release 1.0 in   GDS,       +60.4     0         +
 r12   b8b6251   ECO hold 8 ps, port ends 30 ps; GDS,       +59.0     0         +5.3      0         0       16,572 um2  155,652
                 restart from r11's databases    sign-off   (sign-    (sign-    (sign-              (deck)
                                                 PASS       off)      off)      off)
+r13   b8b6251   fresh clone of r12's sources;   global     +1.8      0         +6.4      0         --      16,572 um2  --
+                router killed out of memory     route;     (GR)      (GR)      (GR)
+                (47 GB, no swap)                routing
+                                                stopped
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of record is r12's (``r12_hold_margin.rst``,
@@ -67,7 +71,7 @@ Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
 ``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``,
-``r12_hold_margin.rst``. The whole sign-off run on
+``r12_hold_margin.rst``, ``r13_fresh_clone.rst``. The whole sign-off run on
 r09's routed level before its ECO failed only hold, the port skew of eight
 output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to

@@ -82,7 +82,9 @@ the RTL with the final netlist rests on 20,000 random cycles for 32 of its
 there. The shift-mode power is a vectorless estimate of the project's own
 script, not a sign-off figure. r12 kept r11's databases up to detailed
 routing, and a single `make signoff` from an empty folder has not yet
-ended on b8b6251.
+ended on b8b6251: run r13 tried it on a machine with 47 GB and no swap,
+repeated r11's figures up to global routing, and lost its router to the
+out-of-memory killer at 49 GB (`runs/r13_fresh_clone.rst`).
 
 Known weaknesses: the hold repair is costly (12,876 hold cells, against
 8,070 in r05), and was not reduced. The ECO stage routes the whole level
@@ -116,7 +118,8 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 The build folder is `build/`, and a stage is redone only when the content
 of its inputs changes. `CORES` sets the flow's thread count and
 `SIGNOFF_JOBS` that of `signoff`; the router always takes 14 threads and
-needs about 48 GB. Runs r08 to r11 used `CORES=6` for the flow, and the
+needs about 49 GB, so a machine with 48 GB needs swap space beside it
+(r13 was killed without). Runs r08 to r11 used `CORES=6` for the flow, and the
 flow repeats its figures only at the same count. With nothing beside them,
 synthesis to global routing took 42 minutes, the router 53 minutes and the
 finish stage 5 minutes (r11), and the ECO stage with its second routing
