@@ -467,9 +467,9 @@ at every corner.
 
 To rebuild the views, ``make views`` first takes the level from synthesis
 to the final database and GDS in ``build/flow``, where they are missing or
-out of date (about four hours on a 15-core machine with 48 GB and swap
-space, since the router on 14 threads peaks at about 49 GB, most of it
-in the two routings), and then writes the views from that database and its
+out of date (about four hours on a 15-core machine, most of it in the
+two routings; the router on 14 threads peaks at about 49 GB, so a machine
+with 48 GB needs swap space beside it), and then writes the views from that database and its
 SPEF. It runs OpenROAD once per corner for the timing models (``flow/views.tcl``),
 because with two corners loaded the fast model took the slow corner's
 delays, and once more at SS for the shift SDC. The SS session also writes
