@@ -10,14 +10,16 @@ and the scan ports are on the south edge. The behaviour at the ports is
 specified in the interface document, and the reasons for the floorplan are
 in the specification, section Floorplan.
 
-The block is signed off. Every figure here comes from run r12, whose
-whole sign-off run ended SIGNOFF PASS on commit b8b6251
-(``runs/r12_hold_margin.rst``), unless another run is named. r12 took the
-databases of run r11 up to detailed routing and redid the ECO with hold
-repaired to 8 ps inside the block and 30 ps at ends fed from input ports.
-r11 had built release 1.0 from a fresh clone into an empty folder and
-ended SIGNOFF PASS with the figures of run r10
-(``runs/r11_fresh_clone.rst``). The views to hand over are r12's. The kit's SRAMs
+The block is signed off, as release 1.1. Its run of record is r14, a
+single ``make signoff`` from a fresh clone of commit 9518d72 into an empty
+build folder, which ended SIGNOFF PASS (``runs/r14_fresh_clone.rst``).
+9518d72 has the sources of b8b6251, on which run r12 had redone the ECO of
+run r11's databases with hold repaired to 8 ps inside the block and 30 ps
+at ends fed from input ports (``runs/r12_hold_margin.rst``). r14 repeated
+every figure of r12, the sign-off figures, the own checks' reports and
+the project's hold report line for line, so the figures below name r12
+where r12's record first gave them, and hold for r14 alike. The views to
+hand over are r14's. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
 and no layout. Figures that rest on them are marked as estimates.
 
@@ -343,7 +345,7 @@ carries shift data, not the feature bus.
 The shift check simulates a pattern through each of the 16 chains of the
 final netlist of r12, and it passes. It runs without delays, so it proves
 the chain order and polarity, and shift timing is left to the shift mode's
-static timing. In r12 that mode has +6.50 ns of setup slack at SS and its
+static timing. In r12 that mode has +6.49 ns of setup slack at SS and its
 worst hold is +6.6 ps at FF (``runs/r12_hold_margin.txt``).
 
 Port timing
@@ -500,21 +502,20 @@ Note the following when using them:
   from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The SPEF and the netlist are those that sign-off judged in r12, and the
+- The SPEF and the netlist are those that sign-off judged in r14, and the
   manifest names the run and the commit.
 
 Sign-off
 --------
 
-The whole sign-off run of r12 (``signoff run --record``) ended SIGNOFF
-PASS, with 28 checks passed. On r10's database, which release 1.0
-carries, a second whole run with ``--release`` ended SIGNOFF PASS as well;
-the same run on r12's database did not finish before the machine was
-replaced, and its verdict was not read. These checks have limits of
-their own:
+The whole sign-off run of r14 (``signoff run --record``) ended SIGNOFF
+PASS, with 28 checks passed, and a second whole run on the same database
+with ``--release``, under which an open item fails, ended SIGNOFF PASS with
+29 (``runs/r14_fresh_clone.rst``). Release 1.0 (run r10) had passed both
+as well. These checks have limits of their own:
 
 - The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's
-  sample, and found nothing. 55,723 markers lie in 15 rules that the kit's
+  sample, and found nothing. 55,610 markers lie in 15 rules that the kit's
   own blocks break too, which the tool does not judge.
 - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins, and extracted no devices. The SRAMs are black boxes by their

@@ -53,17 +53,22 @@ r13   b8b6251   fresh clone of r12's sources;   global     +1.8      0         +
                 router killed out of memory     route;     (GR)      (GR)      (GR)
                 (47 GB, no swap)                routing
                                                 stopped
+r14   9518d72   one make signoff from a fresh   GDS,       +59.0     0         +5.3      0         0       16,572 um2  155,652
+                clone of r12's sources into an  sign-off   (sign-    (sign-    (sign-              (deck)
+                empty folder, with swap         PASS       off)      off)      off)
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
-The whole sign-off run of record is r12's (``r12_hold_margin.rst``,
-``signoff.csv``), which redid the ECO and finish stages of r11 with hold
-margins of 8 ps inside the block and 30 ps at input-port ends. It ended
-SIGNOFF PASS with 28 checks passed, setup +59.0 ps at SS and hold +5.3 ps
-at FF. r11, from a fresh clone into an empty folder, ended SIGNOFF PASS
-with 27 checks passed, setup +60.4 ps at SS and hold +0.15 ps at FF,
-every figure equal to r10's (``r10_signoff.rst``, 28 passed: the lock check
-found no locked copy beside the clone's folder, and passes on the same files
-in the working copy). The one before it that was
+The whole sign-off run of record is r14's (``r14_fresh_clone.rst``,
+``signoff.csv``), one ``make signoff`` from a fresh clone of 9518d72, which
+has r12's sources, into an empty folder. It ended SIGNOFF PASS with 28
+checks passed, setup +59.0 ps at SS and hold +5.3 ps at FF, and repeated
+every figure of r12 (``r12_hold_margin.rst``), which had redone the ECO and
+finish stages of r11 with hold margins of 8 ps inside the block and 30 ps
+at input-port ends. r11, from a fresh clone into an empty folder, ended
+SIGNOFF PASS with 27 checks passed, setup +60.4 ps at SS and hold +0.15 ps
+at FF, every figure equal to r10's (``r10_signoff.rst``, 28 passed: the
+lock check found no locked copy beside the clone's folder, and passes on
+the same files in the working copy). The one before it that was
 recorded, r05's, ended SIGNOFF FAIL with structure, routing, ir, drc, lvs,
 slack, clocks and electrical failing.
 
@@ -71,12 +76,13 @@ Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r03_placed.rst``, ``r04_first_tree.rst``, ``r05_routed.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
 ``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``,
-``r12_hold_margin.rst``, ``r13_fresh_clone.rst``. The whole sign-off run on
+``r12_hold_margin.rst``, ``r13_fresh_clone.rst``,
+``r14_fresh_clone.rst``. The whole sign-off run on
 r09's routed level before its ECO failed only hold, the port skew of eight
 output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to
 r09 is the router's own count after its last pass, and their timing is
 extracted (r07 to r09 before their ECO), with the global-route figures in
-brackets. The r10 to r12 rows give sign-off's figures, their DRC count that of
+brackets. The r10 to r12 and r14 rows give sign-off's figures, their DRC count that of
 the deck on 160 of the die's 800 windows. Cell area is that of
 synthesis. Cells are counted at the last stage reached, taps left out.

@@ -10,37 +10,34 @@ exactly two cycles. The level `rhinestone_dpe` is hardened flat on ASAP7 at
 1.0 GHz with ten SRAM macros, in a 314.28 x 241.92 um outline
 (`doc/specification.rst`, `doc/interface.rst`, `doc/integration.rst`).
 
-![routed layout of run r12](runs/r12_routed.png)
+![routed layout of run r14](runs/r12_routed.png)
 
-Final GDS of run r12 (`scripts/gds_picture.py`; M2 blue, M3 red, M4 green,
-M5 orange, M6 purple, M7 cyan, M8 and M9 grey, SRAM outlines dark). The
+Final GDS of run r14 (`scripts/gds_picture.py`, whose picture of it equals
+r12's byte for byte; M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7
+cyan, M8 and M9 grey, SRAM outlines dark). The
 window banks stand in the west and east columns, the sweep-state macros on
 the south edge, and the reference buffer and difference rows on the north
 edge.
 
 ## Targets and results
 
-Release 1.0 of the block is commit 3095353, whose README took its figures
-from run r10 (`runs/r10_signoff.rst`); run r11 then built the same sources
-from a fresh clone into an empty build folder and gave the same databases
-and figures (`runs/r11_fresh_clone.rst`). Every figure below now comes
-from run r12 (`runs/r12_hold_margin.rst`), `make signoff CORES=6
-SIGNOFF_JOBS=9` on commit b8b6251, which differs from the release in the
-ECO stage's hold margins (8 ps on the extracted routes, 30 ps at ends fed
-from input ports) and in one report script. r12 ran in a clone of b8b6251
-whose build folder was a copy of r11's, so the stages up to detailed
-routing, whose inputs b8b6251 does not change, were kept, and the ECO and
-finish stages and the whole sign-off run were redone. A single `make
-signoff` from an empty folder has not been run on b8b6251. Its whole
-sign-off run ended SIGNOFF PASS (28 checks) and is recorded in
-`runs/signoff.csv`. A `signoff run signoff/rhinestone_dpe.toml --release`
-on the same folder was still running when the machine was replaced, and
-its verdict was not read (release 1.0's own passed). This commit differs from b8b6251 in
-documents and run records only.
+Release 1.1 of the block is this commit. Every figure below comes from run
+r14 (`runs/r14_fresh_clone.rst`), a single `make signoff CORES=6
+SIGNOFF_JOBS=9` from a fresh clone of commit 9518d72 into an empty build
+folder, which ended SIGNOFF PASS (28 checks) with every own check passing
+and is recorded in `runs/signoff.csv`. This commit differs from 9518d72 in
+documents and run records only, and 9518d72 has the design and flow
+sources of b8b6251 (run r12, `runs/r12_hold_margin.rst`), whose figures
+r14 repeated one for one. A `signoff run signoff/rhinestone_dpe.toml
+--release` on r14's folder ended SIGNOFF PASS as well (29 checks, its
+record check comparing 20 figures with `runs/signoff.csv`). Release 1.0
+was commit 3095353 (run r10, `runs/r10_signoff.rst`); release 1.1 differs
+from it in the ECO stage's hold margins (8 ps on the extracted routes,
+30 ps at ends fed from input ports) and in one report script.
 
-| target | limit | measured (r12) | from |
+| target | limit | measured (r14) | from |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz, no violation | +59.0 ps (func, SS); shift mode +6.50 ns | sign-off `slack` |
+| setup at SS 0.63 V 100 C, 5% OCV, both modes | 1.0 GHz, no violation | +59.0 ps (func, SS); shift mode +6.49 ns | sign-off `slack` |
 | hold at SS, TT and FF, both modes | no violation | +18.0 ps SS, +12.4 ps TT, +5.3 ps FF | sign-off `slack` |
 | clock slew at TT | 60 ps | 41.7 ps | sign-off `clocks` |
 | port registers from the mean arrival | 50 ps (`clk`), 100 ps (`s_axil_aclk`) | 22.9 ps (`clk`), 11.8 ps (`s_axil_aclk`) at SS | sign-off `clocks` |
@@ -52,7 +49,7 @@ documents and run records only.
 | scan | 16 chains, shift at 100 MHz | 16 (12 on `clk`, 4 on `s_axil_aclk`), shift through every chain of the final netlist | `scripts/scan_shift_check.sh` |
 | starting utilization | 47% | 46.94% | `scripts/utilization.tcl` |
 | SLVT share | at most 32% | 19.53% | `scripts/slvt_share.tcl` |
-| cache-to-lane setup slack at SS | report | +307.0 ps worst of 32 bank and lane pairs | `runs/r12_cache_lane_slack.txt` |
+| cache-to-lane setup slack at SS | report | +307.0 ps worst of 32 bank and lane pairs | `runs/r12_cache_lane_slack.txt` (r14 equal) |
 | power at TT | report | 146.3 mW on the bench workload, 87.3 mW of it in the SRAMs (estimate); shift mode 24.3 mW (vectorless estimate) | sign-off `power`; `make shift-power` |
 | size | about 132,000 synthesized, 150,000 placed | 132,284 synthesized, 155,652 placed (taps and fill left out) | sign-off `size`, `placement` |
 
@@ -61,7 +58,7 @@ from them) rest on their typical-only models and are estimates.
 
 ## Status
 
-Signed off. Every check of the sign-off command passes on r12's final
+Signed off. Every check of the sign-off command passes on r14's final
 database, with none pending (`signoff/pending` is empty), and so do the
 own checks: scan shift through all 16 chains of the final netlist, the
 four-state reset check on the RTL and the synthesized netlist, SLVT share,
@@ -70,25 +67,22 @@ cache-to-lane slack on the final SPEF. The hand-off views, with their
 manifest, were written from the same database (`doc/integration.rst`).
 Hold at FF keeps +5.3 ps inside the block and +17.3 ps at the ends fed
 from input ports, with no functional end below 5 ps
-(`runs/r12_hold_margin.txt`), so that the block leaves the few
+(`runs/r12_hold_margin.txt`, which r14's database repeats line for
+line), so that the block leaves the few
 picoseconds that flat SoC timing takes from it.
 
 What sign-off does not cover: the DRC deck ran on 160 of the die's 800
 windows, the sign-off tool's sample. LVS is traced only, because the kit has
 no device deck. The SRAMs have no layout and typical-only models, so
 power, IR drop and slack at their pins are estimates. The comparison of
-the RTL with the final netlist rests on 20,000 random cycles for 32 of its
+the RTL with the final netlist rests on 20,000 random cycles for 34 of its
 61,261 compare points (bits of `u_cost.sad`), so it is not a full proof
 there. The shift-mode power is a vectorless estimate of the project's own
-script, not a sign-off figure. r12 kept r11's databases up to detailed
-routing, and a single `make signoff` from an empty folder has not yet
-ended on b8b6251: run r13 tried it on a machine with 47 GB and no swap,
-repeated r11's figures up to global routing, and lost its router to the
-out-of-memory killer at 49 GB (`runs/r13_fresh_clone.rst`).
+script, not a sign-off figure.
 
 Known weaknesses: the hold repair is costly (12,876 hold cells, against
 8,070 in r05), and was not reduced. The ECO stage routes the whole level
-again (1 h 07 min in r12), because the incremental form stopped on a pin
+again (59 min in r14), because the incremental form stopped on a pin
 that a later pass's worker edge split (`runs/r09_clean_build.rst`).
 The mutant draw leaves one survivor, the lost reset of `u_cost.sad_valid`,
 a one-cycle pulse that clears itself within the four-cycle reset. The scan
@@ -118,16 +112,17 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 The build folder is `build/`, and a stage is redone only when the content
 of its inputs changes. `CORES` sets the flow's thread count and
 `SIGNOFF_JOBS` that of `signoff`; the router always takes 14 threads and
-needs about 49 GB, so a machine with 48 GB needs swap space beside it
-(r13 was killed without). Runs r08 to r11 used `CORES=6` for the flow, and the
-flow repeats its figures only at the same count. With nothing beside them,
-synthesis to global routing took 42 minutes, the router 53 minutes and the
-finish stage 5 minutes (r11), and the ECO stage with its second routing
-1 h 20 min (r12). The sign-off part of `make signoff CORES=6
-SIGNOFF_JOBS=9` took 77 minutes (r12). CI runs `make test CORES=8
-SIGNOFF_JOBS=6` and took 12.8 minutes alone in a clean clone with an empty
-HOME on commit 2b3d515, and 21.9 minutes on b8b6251 beside a flow run's
-synthesis and placement (aim 20, limit 25).
+needs about 47 GiB resident, so a machine with 48 GB needs swap space
+beside it: r13 was killed without, and r14 used up to 13.3 GiB of a 24 GiB
+swap file. Runs r08 to r14 used `CORES=6` for the flow, and the flow
+repeats its figures only at the same count. In r14, with nothing beside
+it, `make signoff CORES=6 SIGNOFF_JOBS=9` took 4 h 27 min from an empty
+folder: synthesis to global routing 52 minutes, the router 60, the ECO
+stage with its second routing 71, finish and GDS 7, and the sign-off part
+78. CI runs `make test CORES=8 SIGNOFF_JOBS=6` and took 12.8 minutes alone
+in a clean clone with an empty HOME on commit 2b3d515, 21.9 minutes on
+b8b6251 beside a flow run's synthesis and placement, and 24.6 minutes
+(1,475 s) on 9518d72 (aim 20, limit 25).
 
 ## Layout of the repository
 
