@@ -503,7 +503,9 @@ Note the following when using them:
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
 - The SPEF and the netlist are those that sign-off judged in r14, and the
-  manifest names the run and the commit.
+  manifest names the run and the commit. r14's manifest, with the size and
+  SHA-256 of each file, is kept in ``runs/r14_views_manifest.txt``, so
+  that views rebuilt from this release can be compared with it.
 
 Sign-off
 --------

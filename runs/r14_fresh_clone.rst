@@ -75,7 +75,9 @@ repair. The clock report reads a register clock slew of 41.7 ps at TT and a
 ``clk`` tree of 415.6 to 525.9 ps at SS and 254.4 to 319.2 ps at FF. The
 shift-mode power estimate reads 24.27 mW at TT, equal to
 ``r12_shift_power.txt``. The views were written one corner a session, and
-their manifest names r14 and commit 9518d72.
+their manifest names r14 and commit 9518d72 and gives the size and
+SHA-256 of each file (``r14_views_manifest.txt``), so that a rebuild can
+be compared with the views handed over.
 
 ``scripts/hold_margin.tcl`` on r14's final database, one corner a session
 with ``DPE_MARGINS="0 2 5 8 10"``, wrote the four reports of
