@@ -505,7 +505,11 @@ Note the following when using them:
 - The SPEF and the netlist are those that sign-off judged in r14, and the
   manifest names the run and the commit. r14's manifest, with the size and
   SHA-256 of each file, is kept in ``runs/r14_views_manifest.txt``, so
-  that views rebuilt from this release can be compared with it.
+  that views rebuilt from this release can be compared with it. The
+  netlist, the SPEF and the GDS carry the build folder's path in some net
+  names, which Yosys takes from the sources, so their hashes repeat only in
+  a clone at the same path (``/work/r14src``); the LEF, the three Liberty
+  models and both SDCs depend on no path (``runs/r11_fresh_clone.rst``).
 
 Sign-off
 --------
