@@ -21,11 +21,13 @@ edge.
 
 ## Targets and results
 
-Release 1.1 of the block is this commit. Every figure below comes from run
+Release 1.1 of the block is commit c8975cd, and this commit differs from
+it in documents and run records only. Every figure below comes from run
 r14 (`runs/r14_fresh_clone.rst`), a single `make signoff CORES=6
 SIGNOFF_JOBS=9` from a fresh clone of commit 9518d72 into an empty build
 folder, which ended SIGNOFF PASS (28 checks) with every own check passing
-and is recorded in `runs/signoff.csv`. This commit differs from 9518d72 in
+and is recorded in `runs/signoff.csv`. Release 1.1 and this commit differ
+from 9518d72 in
 documents and run records only, and 9518d72 has the design and flow
 sources of b8b6251 (run r12, `runs/r12_hold_margin.rst`), whose figures
 r14 repeated one for one. A `signoff run signoff/rhinestone_dpe.toml
