@@ -27,9 +27,8 @@ r14 (`runs/r14_fresh_clone.rst`), a single `make signoff CORES=6
 SIGNOFF_JOBS=9` from a fresh clone of commit 9518d72 into an empty build
 folder, which ended SIGNOFF PASS (28 checks) with every own check passing
 and is recorded in `runs/signoff.csv`. Release 1.1 and this commit differ
-from 9518d72 in
-documents and run records only, and 9518d72 has the design and flow
-sources of b8b6251 (run r12, `runs/r12_hold_margin.rst`), whose figures
+from 9518d72 in documents and run records only, and 9518d72 has the
+design and flow sources of b8b6251 (run r12, `runs/r12_hold_margin.rst`), whose figures
 r14 repeated one for one. A `signoff run signoff/rhinestone_dpe.toml
 --release` on r14's folder ended SIGNOFF PASS as well (29 checks, its
 record check comparing 20 figures with `runs/signoff.csv`). Release 1.0
