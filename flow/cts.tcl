@@ -261,11 +261,18 @@ set target [latest_branch $core_port]
 puts [format "clk: %d branches took %d delay buffers to reach %.0f ps at ss" {*}[balance $core_port $target] $target]
 
 # Two trees
-# Paths between clk and axil_clk are timed at one core period, so both trees
-# must reach their registers at the same time. The AXI4-Lite tree is the
-# smaller and comes out faster, so buffers go in at its root. The first one
-# mostly takes over the port's long wire from the driver outside and adds
-# little, so the third one measures the step that sets how many follow.
+# Paths between clk and axil_clk are timed at one core period. The AXI4-Lite
+# tree is the smaller and comes out faster, so buffers go in at its root. The
+# first one mostly takes over the port's long wire from the driver outside
+# and adds little, so the third one measures the step that sets how many
+# follow. The AXI4-Lite registers are brought to axil_offset after the clk
+# registers at SS (about 17 ps at FF), not level with them. On r14's tree,
+# with both level, about 1,600 ends from axil_clk to clk lay below the hold
+# margin of 5 ps, mostly the stepper's copies of the register file, whose
+# data path is about 40 ps at FF. Their worst setup slack was 265 ps at SS
+# on the placement estimate. The other way, the worst hold slack was 31 ps
+# at FF, and only one end lay below 60 ps. The offset moves both by its size.
+set axil_offset 30.0
 set core_mean [register_mean $core_port ss]
 set axil_mean [register_mean $axil_port ss]
 set root_net [[$block findBTerm $axil_port] getNet]
@@ -277,7 +284,8 @@ proc root_buffer {index} {
         -buffer_name axil_clock_delay_buffer$index -net_name axil_clock_delay$index
 }
 set root_buffers 0
-if {$core_mean - $axil_mean > 10.0} {
+set axil_target [expr {$core_mean + $axil_offset}]
+if {$axil_target - $axil_mean > 10.0} {
     root_buffer 0
     root_buffer 1
     estimate_parasitics -placement
@@ -286,13 +294,13 @@ if {$core_mean - $axil_mean > 10.0} {
     estimate_parasitics -placement
     set after [register_mean $axil_port ss]
     set step [expr {$after - $before}]
-    set root_buffers [expr {3 + max(0, int(round(($core_mean - $after) / $step)))}]
+    set root_buffers [expr {3 + max(0, int(round(($axil_target - $after) / $step)))}]
     for {set index 3} {$index < $root_buffers} {incr index} {
         root_buffer $index
     }
     estimate_parasitics -placement
 }
-puts [format "%d buffers at the axil_clk root, means %.0f and %.0f ps at ss" $root_buffers $core_mean [register_mean $axil_port ss]]
+puts [format "%d buffers at the axil_clk root, means %.0f and %.0f ps at ss (target %.0f)" $root_buffers $core_mean [register_mean $axil_port ss] $axil_target]
 
 set target [register_mean $core_port ss]
 puts [format "axil_clk: %d branches took %d delay buffers to reach %.0f ps at ss" {*}[balance $axil_port $target] $target]

@@ -25,7 +25,7 @@ puts [timing_summary "before repair"]
 # because a flop's own clock-to-output at ff is hardly more than that.
 repair_design {*}$electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 10
-repair_timing -hold -hold_margin $tree_hold_margin
+repair_hold $tree_hold_margin
 
 # Trunks
 # Nets of the ungated trees that branch to two or more tree buffers get

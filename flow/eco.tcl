@@ -306,7 +306,7 @@ set eco_electrical_margins {-slew_margin 5 -cap_margin 5}
 set eco_hold_margin 8
 repair_design {*}$eco_electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # Hold ends that repair_timing leaves
 # In run r06 it left the scan input to a fetch line's first scan flop at

@@ -107,7 +107,7 @@ puts [timing_summary "global route, before repair"]
 global_route -start_incremental
 repair_design {*}$electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 

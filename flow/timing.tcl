@@ -44,3 +44,17 @@ proc timing_summary {stage} {
     return [format "%s: setup WNS %.1f ps TNS %.0f ps, hold WNS %.1f ps TNS %.0f ps" \
         $stage $setup_wns $setup_tns $hold_wns $hold_tns]
 }
+
+# Hold repair
+# The kit's hold buffers HB1xp67 to HB4xp67 match the platform's *xp*
+# pattern, which bars the weak cells, so repair used BUFx2 (0.073 um2, about
+# 12 ps at FF). Hold repair alone may use them, and picks HB4xp67 (0.102 um2,
+# about 30 ps at FF). On r14's tree, repair to the same margin mended the same
+# 3,861 ends with 4,534 cells where BUFx2 had taken 10,099.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+    global hold_cells dont_use_cells
+    unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $dont_use_cells
+}
