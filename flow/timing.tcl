@@ -48,13 +48,29 @@ proc timing_summary {stage} {
 # Hold repair
 # The kit's hold buffers HB1xp67 to HB4xp67 match the platform's *xp*
 # pattern, which bars the weak cells, so repair used BUFx2 (0.073 um2, about
-# 12 ps at FF). Hold repair alone may use them, and picks HB4xp67 (0.102 um2,
-# about 30 ps at FF). On r14's tree, repair to the same margin mended the same
-# 3,861 ends with 4,534 cells where BUFx2 had taken 10,099.
+# 12 ps at FF). Inside the block, hold repair may use them, and picks
+# HB4xp67 (0.102 um2, about 30 ps at FF). Ends fed from data input ports keep
+# BUFx2: their nets are long, and in run r15, where HB4xp67 served them too,
+# each HB4xp67 on a feature-bus input took 82 to 106 ps at SS into its 1.1
+# to 2.6 fF, and those ports ended 12.7 ps short of setup after the ECO.
+# The port ends are therefore held out of the first repair by a hold false
+# path, which the second repair, without the hold buffers, takes back.
+# On r15's tree the first repair mended 2,771 ends with 2,804 HB4xp67, and
+# the second 589 port ends with 3,458 BUFx2; with BUFx2 alone the tree of
+# r14 took 10,099 cells for its 3,861 ends.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
     global hold_cells dont_use_cells
+    set ports {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|rst_n|s_axil_aresetn)} [get_full_name $port]]} {
+            lappend ports $port
+        }
+    }
+    set_false_path -hold -from $ports
     unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
     repair_timing -hold -hold_margin $margin
     set_dont_use $dont_use_cells
+    unset_path_exceptions -hold -from $ports
+    repair_timing -hold -hold_margin $margin
 }
