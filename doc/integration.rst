@@ -19,7 +19,10 @@ at ends fed from input ports (``runs/r12_hold_margin.rst``). r14 repeated
 every figure of r12, the sign-off figures, the own checks' reports and
 the project's hold report line for line, so the figures below name r12
 where r12's record first gave them, and hold for r14 alike. The views to
-hand over are r14's. The kit's SRAMs
+hand over are r14's. Later commits change the flow's hold repair and
+clock trees (``runs/r15_hold_cells.rst``, ``runs/r16_port_hold.rst``),
+are not signed off, and hand over no views; these notes describe
+release 1.1. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
 and no layout. Figures that rest on them are marked as estimates.
 

@@ -543,9 +543,14 @@ as predicted. Both are estimates, since the SRAM powers are.
 Clock trees
 ~~~~~~~~~~~
 
-Both clocks enter on the north edge. Each has its own tree, and the two are
-balanced to one insertion delay because every path between them is timed as
-a 1 ns path. The SRAM clock pins are left off the tree while it is built
+Both clocks enter on the north edge. Each has its own tree, and every path
+between them is timed as a 1 ns path. In release 1.1 the two were built to
+one insertion delay. Since commit f4f28d3 the flow builds the AXI4-Lite tree
+30 ps after the ``clk`` registers at SS: the stepper's copies of the
+register file, about 40 ps of data path at FF from ``s_axil_aclk`` into
+``clk``, were the largest class of hold ends, with some 265 ps of setup to
+spare, and the paths the other way had at least 31 ps of hold
+(``runs/r15_hold_cells.rst``). That flow is not yet signed off. The SRAM clock pins are left off the tree while it is built
 and are then hung on it at an arrival that keeps the macros' 50 ps input
 hold to a buffer or two per pin. LVT is the flavour of flops and clock
 buffers, and SLVT stays under 32% of the cells.
@@ -558,6 +563,13 @@ fed from input ports to 30 ps, because a port's long wire is estimated late
 until it is routed; the second routing then moves hold by less than 2 ps at
 most ends. Run r12 ended at +5.3 ps at FF, +12.4 ps at TT and +18.0 ps at SS
 (``runs/r12_hold_margin.rst``).
+
+Release 1.1 repairs hold with BUFx2 alone, because the platform's ``*xp*``
+pattern bars the kit's hold buffers with its weak cells. Since commit
+d799c16 the flow lets hold repair use HB1xp67 to HB4xp67 inside the block
+and keeps BUFx2 on ends fed from data input ports, whose long nets slow
+the weak hold buffers at SS (``runs/r15_hold_cells.rst``,
+``runs/r16_port_hold.rst``). That flow is not yet signed off.
 
 Design review and the issues found since are listed in
 ``doc/design_review.rst``.

@@ -46,9 +46,9 @@ r11   b1beae6,  fresh clone of release 1.0 in   GDS,       +60.4     0         +
       e6e9f5b   an empty folder, same sources   sign-off   (sign-    (sign-    (sign-              (deck)
                 as r10; routed, then make       PASS       off)      off)      off)
                 signoff
-r12   b8b6251   ECO hold 8 ps, port ends 30 ps; GDS,       +59.0     0         +5.3      0         0       16,572 um2  155,652
-                restart from r11's databases    sign-off   (sign-    (sign-    (sign-              (deck)
-                                                PASS       off)      off)      off)
+r12   b8b6251   ECO hold 8 ps, 30 ps at port    GDS,       +59.0     0         +5.3      0         0       16,572 um2  155,652
+                ends; restart from r11's        sign-off   (sign-    (sign-    (sign-              (deck)
+                databases                       PASS       off)      off)      off)
 r13   b8b6251   fresh clone of r12's sources;   global     +1.8      0         +6.4      0         --      16,572 um2  --
                 router killed out of memory     route;     (GR)      (GR)      (GR)
                 (47 GB, no swap)                routing
@@ -56,6 +56,14 @@ r13   b8b6251   fresh clone of r12's sources;   global     +1.8      0         +
 r14   9518d72   one make signoff from a fresh   GDS,       +59.0     0         +5.3      0         0       16,572 um2  155,652
                 clone of r12's sources into an  sign-off   (sign-    (sign-    (sign-              (deck)
                 empty folder, with swap         PASS       off)      off)      off)
+r15   f4f28d3   hold repair with the kit's      GDS,       +0.6      0         +4.9      0         0       16,572 um2  148,228
+                hold buffers, AXI4-Lite tree    sign-off   (sign-    (sign-    (sign-              (deck)
+                30 ps later; restart from       FAIL       off)      off)      off)
+                r14's placement                 (elec-
+                                                trical)
+r16   d799c16   BUFx2 on input-port ends,       global     +26.0     0         +4.8      0         --      16,572 um2  149,831
+                hold buffers inside; restart    route      (GR)      (GR)      (GR)
+                from r15's placement
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
 The whole sign-off run of record is r14's (``r14_fresh_clone.rst``,
@@ -77,12 +85,16 @@ Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
 ``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``,
 ``r12_hold_margin.rst``, ``r13_fresh_clone.rst``,
-``r14_fresh_clone.rst``. The whole sign-off run on
+``r14_fresh_clone.rst``, ``r15_hold_cells.rst``, ``r16_port_hold.rst``.
+r15 cut the hold cells from r14's 12,876 to 5,595 and ended SIGNOFF FAIL
+on one capacitance miss, with setup +0.6 ps at SS on the feature-bus
+inputs, whose nets had taken the weak hold buffers; r16 gives those ends
+BUFx2 again and was judged at global routing only. The whole sign-off run on
 r09's routed level before its ECO failed only hold, the port skew of eight
 output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to
 r09 is the router's own count after its last pass, and their timing is
 extracted (r07 to r09 before their ECO), with the global-route figures in
-brackets. The r10 to r12 and r14 rows give sign-off's figures, their DRC count that of
+brackets. The r10 to r12, r14 and r15 rows give sign-off's figures, their DRC count that of
 the deck on 160 of the die's 800 windows. Cell area is that of
 synthesis. Cells are counted at the last stage reached, taps left out.

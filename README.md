@@ -21,8 +21,10 @@ edge.
 
 ## Targets and results
 
-Release 1.1 of the block is commit c8975cd, and this commit differs from
-it in documents and run records only. Every figure below comes from run
+Release 1.1 of the block is commit c8975cd. This commit differs from it
+in the flow's hold repair and clock tree stages, which have not been
+signed off (see Status), and in documents and run records. Every figure
+below is release 1.1's and comes from run
 r14 (`runs/r14_fresh_clone.rst`), a single `make signoff CORES=6
 SIGNOFF_JOBS=9` from a fresh clone of commit 9518d72 into an empty build
 folder, which ended SIGNOFF PASS (28 checks) with every own check passing
@@ -59,7 +61,7 @@ from them) rest on their typical-only models and are estimates.
 
 ## Status
 
-Signed off. Every check of the sign-off command passes on r14's final
+Release 1.1 is signed off. Every check of the sign-off command passes on r14's final
 database, with none pending (`signoff/pending` is empty), and so do the
 own checks: scan shift through all 16 chains of the final netlist, the
 four-state reset check on the RTL and the synthesized netlist, SLVT share,
@@ -72,6 +74,20 @@ from input ports, with no functional end below 5 ps
 line), so that the block leaves the few
 picoseconds that flat SoC timing takes from it.
 
+Not signed off: the flow at this commit. Commits f4f28d3 and d799c16
+change the hold repair and the clock trees to cut the hold cells. Run r15
+(`runs/r15_hold_cells.rst`), on f4f28d3 from r14's placement, let hold
+repair use the kit's hold buffers HB1xp67 to HB4xp67 and built the
+AXI4-Lite tree 30 ps after `clk` at SS: hold cells fell from 12,876 to
+5,595, but sign-off ended SIGNOFF FAIL on one capacitance miss
+(`u_fetch/_38973_/Y`, 23.72 fF against 23.04 at SS) and read setup at
++0.6 ps at SS, on feature-bus inputs whose long nets had taken the weak
+hold buffers. d799c16 keeps BUFx2 on ends fed from data input ports; run
+r16 (`runs/r16_port_hold.rst`) took it to global routing only (setup +26.0
+ps, hold +4.8 ps on the estimate, no overflow, 7,358 hold cells against
+r14's 12,147 there). The capacitance miss has no answer yet. Release 1.1
+rebuilds from c8975cd.
+
 What sign-off does not cover: the DRC deck ran on 160 of the die's 800
 windows, the sign-off tool's sample. LVS is traced only, because the kit has
 no device deck. The SRAMs have no layout and typical-only models, so
@@ -81,8 +97,9 @@ the RTL with the final netlist rests on 20,000 random cycles for 34 of its
 there. The shift-mode power is a vectorless estimate of the project's own
 script, not a sign-off figure.
 
-Known weaknesses: the hold repair is costly (12,876 hold cells, against
-8,070 in r05), and was not reduced. The ECO stage routes the whole level
+Known weaknesses: release 1.1's hold repair is costly (12,876 hold cells,
+against 8,070 in r05); the flow at this commit cuts it but is not signed
+off (above). The ECO stage routes the whole level
 again (59 min in r14), because the incremental form stopped on a pin
 that a later pass's worker edge split (`runs/r09_clean_build.rst`).
 The mutant draw leaves one survivor, the lost reset of `u_cost.sad_valid`,
@@ -109,6 +126,9 @@ Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make bench`, `mutants`, `coverage`, `unit` | the function checks alone |
 | `make shift-power` | a vectorless power estimate in scan shift at TT on the final database, in `build/checks/shift_power.txt` |
 | `make check-cases` | each own check on its bad input |
+
+At this commit `make signoff` builds the flow that is not yet signed off
+(see Status); release 1.1 builds from a checkout of c8975cd.
 
 The build folder is `build/`, and a stage is redone only when the content
 of its inputs changes. `CORES` sets the flow's thread count and
