@@ -290,7 +290,7 @@ for {set round 0} {$round < 4} {incr round} {
 puts "eco: $upsized clock drivers sized up"
 
 # On extracted wires the flow's counts agree with sign-off's, so the ECO
-# repairs to 5% inside the limits. In r07 the margins of settings.tcl (20%
+# repairs slew to 5% inside the limit (capacitance below). In r07 the margins of settings.tcl (20%
 # and 10 ps) turned 2 slew and 4 capacitance misses into 309 buffers.
 # Hold is repaired to 8 ps. With 3 ps, r11 ended with 123 ends under 5 ps
 # at FF, 79 of them ends that lay between 3 and 5 ps before the ECO and were
@@ -302,7 +302,12 @@ puts "eco: $upsized clock drivers sized up"
 # from a block's hold (4 to 6 ps in the sign-off tool's closing notes, asap7).
 # The cell count weighs little here, since the stage routes the whole level
 # again (see below).
-set eco_electrical_margins {-slew_margin 5 -cap_margin 5}
+# Capacitance is repaired to 15% inside the limit, because the second
+# routing of the whole level can lengthen a net: in r15 the fetch select
+# net u_fetch/_10865_ went from 18.90 to 21.54 fF of wire between the two
+# routings' extractions (+14%), and its driver ended 3% over its 23.04 fF
+# limit at sign-off.
+set eco_electrical_margins {-slew_margin 5 -cap_margin 15}
 set eco_hold_margin 8
 repair_design {*}$eco_electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
