@@ -153,5 +153,8 @@ Commit d799c16 keeps BUFx2 on ends fed from data input ports and HB4xp67
 inside the block (``repair_hold`` in ``flow/timing.tcl``): a hold false
 path from those ports hides them in a first repair with the hold
 buffers, and a second repair without them takes them back. Run r16
-(``r16_port_hold.rst``) judges it up to global routing. The capacitance
-miss needs its own answer at the ECO stage and has none yet.
+(``r16_port_hold.rst``) judges it up to global routing. For the
+capacitance miss, the SPEF of the first routing gives the net
+``u_fetch/_10865_`` that ``u_fetch/_38973_/Y`` drives 18.90 fF of wire,
+and the final SPEF 21.54 fF (+14%). Commit 6743561 has the ECO repair
+capacitance to 15% inside the limit; it has not run.

@@ -70,7 +70,9 @@ BUFx2 again, as in r14, whose feature ports ended with margin.
 Not done
 --------
 
-Detailed routing, the ECO, sign-off and the own checks have not run on
-d799c16. The flow was started on to GDS after global routing, and no
-figure of it is recorded here. r15's capacitance miss on
-``u_fetch/_38973_/Y`` has no answer in d799c16.
+Detailed routing, the ECO, sign-off and the own checks have not run to
+an end on d799c16. The flow was started on to GDS after global routing,
+and no figure of it is recorded here; its clone was moved to commit
+6743561 before the ECO stage, whose capacitance margin that commit
+raises to 15% (``flow/eco.tcl``), since r15's second routing had added
+14% to the wire of the net that failed.

@@ -85,7 +85,9 @@ AXI4-Lite tree 30 ps after `clk` at SS: hold cells fell from 12,876 to
 hold buffers. d799c16 keeps BUFx2 on ends fed from data input ports; run
 r16 (`runs/r16_port_hold.rst`) took it to global routing only (setup +26.0
 ps, hold +4.8 ps on the estimate, no overflow, 7,358 hold cells against
-r14's 12,147 there). The capacitance miss has no answer yet. Release 1.1
+r14's 12,147 there). Commit 6743561 answers the capacitance miss: the
+ECO repairs capacitance to 15% inside the limit, since r15's second
+routing had added 14% to that net's wire; it has not run. Release 1.1
 rebuilds from c8975cd.
 
 What sign-off does not cover: the DRC deck ran on 160 of the die's 800
