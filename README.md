@@ -22,8 +22,8 @@ edge.
 ## Targets and results
 
 Release 1.1 of the block is commit c8975cd. This commit differs from it
-in the flow's hold repair and clock tree stages, which have not been
-signed off (see Status), and in documents and run records. Every figure
+in the flow's hold repair, clock tree and ECO stages, which have not
+been signed off (see Status), and in documents and run records. Every figure
 below is release 1.1's and comes from run
 r14 (`runs/r14_fresh_clone.rst`), a single `make signoff CORES=6
 SIGNOFF_JOBS=9` from a fresh clone of commit 9518d72 into an empty build
@@ -75,7 +75,8 @@ line), so that the block leaves the few
 picoseconds that flat SoC timing takes from it.
 
 Not signed off: the flow at this commit. Commits f4f28d3 and d799c16
-change the hold repair and the clock trees to cut the hold cells. Run r15
+change the hold repair and the clock trees to cut the hold cells, and
+6743561 the ECO's capacitance margin. Run r15
 (`runs/r15_hold_cells.rst`), on f4f28d3 from r14's placement, let hold
 repair use the kit's hold buffers HB1xp67 to HB4xp67 and built the
 AXI4-Lite tree 30 ps after `clk` at SS: hold cells fell from 12,876 to
