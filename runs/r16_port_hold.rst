@@ -70,9 +70,12 @@ BUFx2 again, as in r14, whose feature ports ended with margin.
 Not done
 --------
 
-Detailed routing, the ECO, sign-off and the own checks have not run to
-an end on d799c16. The flow was started on to GDS after global routing,
-and no figure of it is recorded here; its clone was moved to commit
+The flow was started on to GDS after global routing, at 03:36 on 14
+router threads with nothing else heavy beside it. Detailed routing ended
+at 04:44 with no violation, after eight passes (34027, 5109, 3814, 114,
+3, 1, 1, 0; r15 had seven). The ECO, sign-off and the own checks have
+not run to an end on d799c16, and no later figure of this run is
+recorded here; its clone was moved to commit
 6743561 before the ECO stage, whose capacitance margin that commit
 raises to 15% (``flow/eco.tcl``), since r15's second routing had added
 14% to the wire of the net that failed.
