@@ -420,10 +420,8 @@ puts "eco: $changed cells added or changed, [dict size $before] removed"
 # 121,829 of the 155,827 routed nets have a pin across a gcell edge, and the
 # partial form's first pass left more violations (49,056) than the level's
 # first routing (34,128), so keeping the other wires saves no time. The
-# stage therefore routes the whole level again whatever eco_reroute_all in
-# settings.tcl says; that setting goes at the next change of settings.tcl,
-# which redoes every stage. The touched nets are still counted above for
-# the log.
+# stage therefore routes the whole level again. The touched nets are still
+# counted above for the log.
 set unwired 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {

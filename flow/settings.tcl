@@ -90,9 +90,3 @@ set electrical_margins {-slew_margin 20 -cap_margin 20}
 set tree_hold_margin 5
 set route_hold_margin 8
 set eco_hold_margin 10
-
-# ECO
-# The ECO routes only the nets on changed cells. Set to 1, it routes the
-# whole level again.
-set eco_reroute_all 0
-
