@@ -109,8 +109,7 @@ The mutant draw leaves one survivor, the lost reset of `u_cost.sad_valid`,
 a one-cycle pulse that clears itself within the four-cycle reset. The scan
 shift check simulates with two-state values and no delays, so it proves
 order and polarity, and shift timing rests on the shift mode's static
-timing. `flow/settings.tcl` still sets `eco_reroute_all 0`, which the ECO
-stage no longer reads.
+timing.
 
 ## Build and check
 
