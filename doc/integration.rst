@@ -10,19 +10,15 @@ and the scan ports are on the south edge. The behaviour at the ports is
 specified in the interface document, and the reasons for the floorplan are
 in the specification, section Floorplan.
 
-The block is signed off, as release 1.1. Its run of record is r14, a
-single ``make signoff`` from a fresh clone of commit 9518d72 into an empty
-build folder, which ended SIGNOFF PASS (``runs/r14_fresh_clone.rst``).
-9518d72 has the sources of b8b6251, on which run r12 had redone the ECO of
-run r11's databases with hold repaired to 8 ps inside the block and 30 ps
-at ends fed from input ports (``runs/r12_hold_margin.rst``). r14 repeated
-every figure of r12, the sign-off figures, the own checks' reports and
-the project's hold report line for line, so the figures below name r12
-where r12's record first gave them, and hold for r14 alike. The views to
-hand over are r14's. Later commits change the flow's hold repair and
-clock trees (``runs/r15_hold_cells.rst``, ``runs/r16_port_hold.rst``),
-are not signed off, and hand over no views; these notes describe
-release 1.1. The kit's SRAMs
+The block is signed off, as release 1.2. Its run of record is r17, a
+single ``make signoff`` from a fresh clone of commit e7b3b1d into an empty
+build folder, which ended SIGNOFF PASS (``runs/r17_fresh_clone.rst``).
+Every figure below is r17's unless another run is named with it. The views
+to hand over are r17's. Release 1.1 (run r14) built both clock trees to
+one insertion delay and repaired hold with BUFx2 alone; release 1.2 builds
+the AXI4-Lite tree later (see Clocks) and uses the kit's hold buffers
+inside the block, so a SoC that balanced to release 1.1's views must take
+the new insertion delays. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
 and no layout. Figures that rest on them are marked as estimates.
 
@@ -37,7 +33,7 @@ die            314.28 x 241.92 um (76,030.6 um2), origin at the south-west
 core           312.12 x 239.76 um, 1.08 um inside the die on each side
 aspect ratio   1.3:1, wider east-west
 macros         ten, 18,380 um2
-utilization    46.94% at the start, 52.61% in the final database of r12
+utilization    46.94% at the start, 52.32% in the final database
                with the tree, repair and ECO cells
 =============  ===========================================================
 
@@ -154,22 +150,22 @@ power is left out.
 ======  =================================  ======
 mode    power                              run
 ======  =================================  ======
-func    146.3 mW (estimate, workload)      r12
-shift   24.3 mW (estimate, vectorless)     r12
+func    146.1 mW (estimate, workload)      r17
+shift   24.0 mW (estimate, vectorless)     r17
 ======  =================================  ======
 
-Of r10's 146.2 mW the SRAMs took 87.3 mW (estimate), the clock tree
-13.6 mW, the registers 13.9 mW and the combinational cells 31.4 mW, leakage,
-1.8 mW, included; r12's total is 0.1 mW higher and was not split.
+Of the 146.1 mW the SRAMs take 87.3 mW (estimate), the clock tree
+13.7 mW, the registers 13.9 mW and the combinational cells 31.3 mW, leakage,
+1.8 mW, included (sign-off's figures).
 
 Sign-off measures the workload in the functional mode only. The shift
 figure comes from ``make shift-power`` (``scripts/shift_power.tcl``) on
 the same final database at TT: both clocks at 100 MHz, ``scan_en`` and
 ``scan_mode`` high, and every register and SRAM output changing in half of
 the cycles, as random scan data makes them, carried through the logic by
-the timer. Of the 24.3 mW the registers take 4.3 mW, the clock tree
-2.2 mW, the combinational cells 13.5 mW and the SRAMs 4.3 mW by their
-Liberty views; leakage is 1.7 mW (``runs/r12_shift_power.txt``). The fixed
+the timer. Of the 24.0 mW the registers take 4.3 mW, the clock tree
+2.2 mW, the combinational cells 13.3 mW and the SRAMs 4.3 mW by their
+Liberty views; leakage is 1.7 mW (``runs/r17_shift_power.txt``). The fixed
 SRAM powers below, which sign-off adds in the functional mode, are not
 included; scaled from the functional clock to 100 MHz they would add at
 most 5.5 mW.
@@ -193,8 +189,8 @@ meets the specification's limit of 3% per rail:
 ====  ================================  ================  ======
 rail  drop                              worst place (um)  run
 ====  ================================  ================  ======
-VDD   1.87%, 13.1 mV (estimate)         (45.3, 92.6)      r12
-VSS   2.20%, 15.4 mV (estimate)         (119.8, 214.4)    r12
+VDD   1.94%, 13.6 mV (estimate)         (45.3, 92.6)      r17
+VSS   2.18%, 15.3 mV (estimate)         (119.8, 214.4)    r17
 ====  ================================  ================  ======
 
 The worst VDD point is a clock buffer of bank 0 at the edge of the west
@@ -214,8 +210,10 @@ edges at the same time at the pins, so an offset that the SoC leaves between
 the two pins is taken from the slack of those paths. That slack has not
 been reported on its own.
 
-Each clock has its own tree. Both were built to one insertion delay, with the
-SRAM clock pins hung on the ``clk`` tree. Sign-off measures the insertion
+Each clock has its own tree, with the SRAM clock pins hung on the ``clk``
+tree. The AXI4-Lite tree is built 30 ps after the ``clk`` registers at SS,
+which cuts the hold repair on the paths from the register file into the
+core (specification, section Clock trees). Sign-off measures the insertion
 delay of a tree as the mean clock arrival over the block's registers, macros
 left out, midway between the early and the late arrival. The SoC balances
 the registers that drive and take the block's ports to these figures,
@@ -225,30 +223,31 @@ because the port budgets count from them.
 clock            SS        FF        port registers from the mean,
                                      SS (limit)
 ===============  ========  ========  =============================
-``clk``          450.8 ps  274.1 ps  22.9 ps (50 ps)
-``s_axil_aclk``  493.1 ps  297.2 ps  11.8 ps (100 ps)
+``clk``          447.2 ps  272.2 ps  16.7 ps (50 ps)
+``s_axil_aclk``  518.8 ps  313.7 ps  10.0 ps (100 ps)
 ===============  ========  ========  =============================
 
-The means are those of the project's clock report on r12's final database
-(``scripts/clock_report.tcl``), the port-register figures those of r12's
-sign-off; r10's sign-off read 14.6 and 7.8 ps at FF, and r12's FF figure
-was not kept. The two means lie 42.3 ps apart at SS and 23.1 ps apart at
-FF. The paths between the clocks are timed with both trees as built, so
-this offset is inside the block's own slack. At TT the means are 338.2 and
-368.0 ps. The clock report of r12 gives the spread behind the means:
+The means are those of the project's clock report on r17's final database
+(``scripts/clock_report.tcl``, ``runs/r17_clock_report.txt``), and sign-off
+read the same; the port-register figures are those of r17's sign-off,
+which read 14.1 and 6.5 ps at FF. The two means lie 71.6 ps apart at SS
+and 41.5 ps apart at FF. The paths between the clocks are timed with both
+trees as built, so this offset is inside the block's own slack, and the
+SoC keeps the two pins' edges aligned as above. At TT the means are 335.7
+and 387.8 ps. The clock report gives the spread behind the means:
 
 ===============  ======  ==================  ======  ==========
 clock            corner  registers (ps)      skew    worst slew
 ===============  ======  ==================  ======  ==========
-``clk``          SS      415.6 to 525.9      110.3   47.7
-``clk``          FF      254.4 to 319.2      64.8    39.9
-``s_axil_aclk``  SS      486.3 to 504.9      18.6    31.2
-``s_axil_aclk``  FF      292.3 to 304.8      12.5    22.8
+``clk``          SS      414.7 to 519.2      104.5   50.4
+``clk``          FF      253.8 to 312.8      58.9    43.2
+``s_axil_aclk``  SS      512.1 to 528.8      16.8    36.0
+``s_axil_aclk``  FF      309.1 to 320.1      11.0    29.2
 ===============  ======  ==================  ======  ==========
 
-The SRAM clock pins arrive 54 to 104 ps ahead of the ``clk`` mean at SS,
-which keeps the macros' input hold. The clock slew at TT is 41.7 ps at
-most, against 60 ps.
+The SRAM clock pins arrive 55 to 105 ps ahead of the ``clk`` mean at SS,
+which keeps the macros' input hold. The clock slew at TT is 44.8 ps at
+most at the registers, against 60 ps.
 
 Resets
 ------
@@ -302,7 +301,7 @@ in each cycle. In a cycle in which ``feat_out_valid`` is high,
 ``feat_out_data`` and ``feat_out_sideband`` equal the input of two cycles
 earlier, and between valid beats they hold their last value. The testbench
 measured a latency of 2 on each word, on the RTL and on the final netlist
-(r12 sign-off).
+(r17 sign-off).
 
 No reset reaches the pass-through, so the bus keeps running through a reset
 of either domain. Since nothing in it is reset, ``feat_out_valid`` is defined
@@ -346,10 +345,12 @@ The pass-through registers are on the core chains (chain 0 of r09 starts at
 carries shift data, not the feature bus.
 
 The shift check simulates a pattern through each of the 16 chains of the
-final netlist of r12, and it passes. It runs without delays, so it proves
+final netlist of r17, and it passes. It runs without delays, so it proves
 the chain order and polarity, and shift timing is left to the shift mode's
-static timing. In r12 that mode has +6.49 ns of setup slack at SS and its
-worst hold is +6.6 ps at FF (``runs/r12_hold_margin.txt``).
+static timing. In r17 that mode has +6.48 ns of setup slack at SS, and its
+worst hold at FF is +6.9 ps in sign-off and +7.6 ps in the project's hold
+report, which reads ``constraints/shift.sdc`` alone
+(``runs/r17_hold_margin.txt``).
 
 Port timing
 -----------
@@ -381,25 +382,25 @@ The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDC gives each delay against the register clock pin
 nearest the mean arrival at each corner, using ``at_mean_arrival`` from the
 sign-off tool. As an example at SS, a ``clk`` edge at the pin reaches the
-registers 450.8 ps later. A pixel input may then reach its pin up to
-450 ps after that, at 900.8 ps, and a depth output must be at its pin by
-1,000 + 450.8 - 400 = 1,050.8 ps, less the 30 ps setup uncertainty. The SoC's
+registers 447.2 ps later. A pixel input may then reach its pin up to
+450 ps after that, at 897.2 ps, and a depth output must be at its pin by
+1,000 + 447.2 - 400 = 1,047.2 ps, less the 30 ps setup uncertainty. The SoC's
 registers at the other end of each port are clocked at the same insertion
 delay, so the two shares add up to one cycle.
 
-The whole sign-off run of r12 and the project's hold report on its final
+The whole sign-off run of r17 and the project's hold report on its final
 database give, with the mode's derating, uncertainty and drivers:
 
 ===========================  ==============================================
-at the ports                 r12
+at the ports                 r17
 ===========================  ==============================================
-register to output, setup    +83.0 ps at SS, at ``m_axis_depth_tvalid``
+register to output, setup    +92.9 ps at SS, at ``m_axis_depth_tvalid``
                              (sign-off)
-register to output, hold     +41.8 ps at FF, at ``feat_out_data[110]``
+register to output, hold     +44.6 ps at FF, at ``feat_out_data[161]``
                              (sign-off)
-input to register, hold      +17.3 ps at FF and +24.1 ps at TT, from
-                             ``scan_in[2]`` to ``u_fetch/line_top[67]``
-                             (``scripts/hold_margin.tcl``)
+input to register, hold      +28.9 ps at FF, from ``s_axil_awaddr[6]`` to
+                             ``u_regs/write_address[6]``; none below 30 ps
+                             at TT (``scripts/hold_margin.tcl``)
 ===========================  ==============================================
 
 The port timing report (``make port-timing``) sets one port of each
@@ -408,25 +409,25 @@ interface against its budget, with the same derating:
 =========================  ==============  ==============
 port                       setup, SS (ps)  hold, FF (ps)
 =========================  ==============  ==============
-``s_axis_pix_tdata[0]``    +233.8          +36.1
-``s_axis_pix_tready``      +205.7          +48.5
-``m_axis_depth_tready``    +95.0           +48.1
-``m_axis_depth_tdata[0]``  +307.1          +114.1
-``s_axil_wdata[0]``        +798.7          +30.0
-``s_axil_rdata[0]``        +885.5          +74.5
-``feat_in_data[0]``        +127.9          +37.1
-``feat_out_data[0]``       +305.4          +43.3
+``s_axis_pix_tdata[0]``    +233.5          +35.2
+``s_axis_pix_tready``      +204.0          +49.8
+``m_axis_depth_tready``    +84.9           +57.1
+``m_axis_depth_tdata[0]``  +303.6          +121.0
+``s_axil_wdata[0]``        +775.9          +36.9
+``s_axil_rdata[0]``        +892.6          +70.5
+``feat_in_data[0]``        +129.4          +36.2
+``feat_out_data[0]``       +302.4          +46.1
 =========================  ==============  ==============
 
 The ECO stage repairs hold to 8 ps inside the block and to 30 ps at ends
 fed from input ports, judged on the extracted routes, so that the block
 keeps a margin for flat timing of the SoC, which with other parasitics or
-clock paths may read its hold a few picoseconds worse. On r12's final
-database no functional end lies below 5 ps at FF (worst +5.3 ps, 60 below
-8 ps), none below 10 ps at TT or SS, the shift mode's worst is +6.6 ps at
-FF, and the ends fed from input ports keep at least +17.3 ps at FF
+clock paths may read its hold a few picoseconds worse. On r17's final
+database no functional end lies below 5 ps at FF (worst +6.9 ps, 44 below
+8 ps), none below 10 ps at TT or SS, the shift mode's worst is +7.6 ps at
+FF, and the ends fed from input ports keep at least +28.9 ps at FF
 (``scripts/hold_margin.tcl``, one corner a session,
-``runs/r12_hold_margin.txt``). The SoC must not let an input change before
+``runs/r17_hold_margin.txt``). The SoC must not let an input change before
 the clock edge at the block's mean arrival.
 
 Views
@@ -505,26 +506,26 @@ Note the following when using them:
   from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The SPEF and the netlist are those that sign-off judged in r14, and the
-  manifest names the run and the commit. r14's manifest, with the size and
-  SHA-256 of each file, is kept in ``runs/r14_views_manifest.txt``, so
+- The SPEF and the netlist are those that sign-off judged in r17, and the
+  manifest names the run and the commit. r17's manifest, with the size and
+  SHA-256 of each file, is kept in ``runs/r17_views_manifest.txt``, so
   that views rebuilt from this release can be compared with it. The
   netlist, the SPEF and the GDS carry the build folder's path in some net
   names, which Yosys takes from the sources, so their hashes repeat only in
-  a clone at the same path (``/work/r14src``); the LEF, the three Liberty
+  a clone at the same path (``/work/r17src``); the LEF, the three Liberty
   models and both SDCs depend on no path (``runs/r11_fresh_clone.rst``).
 
 Sign-off
 --------
 
-The whole sign-off run of r14 (``signoff run --record``) ended SIGNOFF
+The whole sign-off run of r17 (``signoff run --record``) ended SIGNOFF
 PASS, with 28 checks passed, and a second whole run on the same database
 with ``--release``, under which an open item fails, ended SIGNOFF PASS with
-29 (``runs/r14_fresh_clone.rst``). Release 1.0 (run r10) had passed both
-as well. These checks have limits of their own:
+29 (``runs/r17_fresh_clone.rst``). Releases 1.0 (run r10) and 1.1 (run
+r14) had passed both as well. These checks have limits of their own:
 
 - The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's
-  sample, and found nothing. 55,610 markers lie in 15 rules that the kit's
+  sample, and found nothing. 54,201 markers lie in 14 rules that the kit's
   own blocks break too, which the tool does not judge.
 - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins, and extracted no devices. The SRAMs are black boxes by their

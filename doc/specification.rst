@@ -380,7 +380,8 @@ The RTL is frozen at the sources of commit a58516c, which synthesize to
 131,831 cells and 16,560 um2 of cell area. The planned size of about 50,000
 placed cells is corrected to about 132,000 synthesized and 150,000 placed
 cells, the level as built with ``LANES`` = 8 (155,652 placed in the final
-database of run r12, taps and fill left out). The design was neither padded nor cut to reach either figure. The
+database of run r12 and 150,817 in that of run r17, taps and fill left
+out). The design was neither padded nor cut to reach either figure. The
 outline above is frozen with the RTL, and ``frozen_die`` in
 ``flow/settings.tcl`` holds it, so the floorplan no longer follows the
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -445,7 +446,9 @@ fetch line registers, and from the line registers through the select
 network into a lane's pair registers. On the final database of run r12,
 with its extracted parasitics at SS (``runs/r12_cache_lane_slack.txt``),
 every one of the 32 bank and lane pairs has positive setup slack, from
-+307.0 ps (banks 2 and 3 to lane 6) to +415.5 ps (banks 0 and 1 to lane 1).
++307.0 ps (banks 2 and 3 to lane 6) to +415.5 ps (banks 0 and 1 to lane 1),
+and on that of run r17 from +314.9 ps at the same pair to +415.3 ps
+(banks 0 and 1 to lane 5, ``runs/r17_cache_lane_slack.txt``).
 The third stage sets the figure of every pair, and the two banks of a
 column share its line registers, so they read alike. The first two stages
 have at least +614.0 and +382.0 ps. The first starts at the SRAM's typical
@@ -467,8 +470,8 @@ the small 128x64 difference rows. These are estimates, because the SRAM
 models are typical-only. The logic draws the other 58 mW, or 83 mA over the
 56,450 um2 of core outside the macros (1.5 uA/um2). Scan shift at 100 MHz
 draws far less: a vectorless estimate with every register changing in half
-of the cycles gives 24.3 mW at TT on the final database of run r12
-(``make shift-power``), so the grid sized for the workload serves the shift
+of the cycles gives 24.3 mW at TT on the final database of run r12 and
+24.0 mW on that of run r17 (``make shift-power``), so the grid sized for the workload serves the shift
 mode as well.
 
 =========  ==========================================  =========================================
@@ -538,19 +541,22 @@ grid it read VDD about twice as high as sign-off and VSS about a sixth
 higher. Sign-off's drop on the routed level is the figure of record: on
 the final database of run r12 it read 1.87% (13.1 mV) on VDD and 2.20%
 (15.4 mV) on VSS, with the worst VSS point north of the last VSS bump row
-as predicted. Both are estimates, since the SRAM powers are.
+as predicted, and on that of run r17 1.94% (13.6 mV) and 2.18% (15.3 mV)
+at the same points. Both are estimates, since the SRAM powers are.
 
 Clock trees
 ~~~~~~~~~~~
 
 Both clocks enter on the north edge. Each has its own tree, and every path
-between them is timed as a 1 ns path. In release 1.1 the two were built to
-one insertion delay. Since commit f4f28d3 the flow builds the AXI4-Lite tree
-30 ps after the ``clk`` registers at SS: the stepper's copies of the
+between them is timed as a 1 ns path. Up to release 1.1 the two were built
+to one insertion delay. Since release 1.2 the flow builds the AXI4-Lite
+tree 30 ps after the ``clk`` registers at SS: the stepper's copies of the
 register file, about 40 ps of data path at FF from ``s_axil_aclk`` into
 ``clk``, were the largest class of hold ends, with some 265 ps of setup to
 spare, and the paths the other way had at least 31 ps of hold
-(``runs/r15_hold_cells.rst``). That flow is not yet signed off. The SRAM clock pins are left off the tree while it is built
+(``runs/r15_hold_cells.rst``). In r17, the run of record of release 1.2,
+the means came out 71.6 ps apart at SS and 41.5 ps at FF
+(``runs/r17_clock_report.txt``). The SRAM clock pins are left off the tree while it is built
 and are then hung on it at an arrival that keeps the macros' 50 ps input
 hold to a buffer or two per pin. LVT is the flavour of flops and clock
 buffers, and SLVT stays under 32% of the cells.
@@ -562,14 +568,17 @@ worse. The ECO stage repairs hold on the extracted routes to 8 ps, and ends
 fed from input ports to 30 ps, because a port's long wire is estimated late
 until it is routed; the second routing then moves hold by less than 2 ps at
 most ends. Run r12 ended at +5.3 ps at FF, +12.4 ps at TT and +18.0 ps at SS
-(``runs/r12_hold_margin.rst``).
+(``runs/r12_hold_margin.rst``), and run r17 at +6.9, +13.3 and +16.8 ps
+(``runs/r17_fresh_clone.rst``).
 
 Release 1.1 repairs hold with BUFx2 alone, because the platform's ``*xp*``
-pattern bars the kit's hold buffers with its weak cells. Since commit
-d799c16 the flow lets hold repair use HB1xp67 to HB4xp67 inside the block
-and keeps BUFx2 on ends fed from data input ports, whose long nets slow
-the weak hold buffers at SS (``runs/r15_hold_cells.rst``,
-``runs/r16_port_hold.rst``). That flow is not yet signed off.
+pattern bars the kit's hold buffers with its weak cells. Release 1.2 lets
+hold repair use HB1xp67 to HB4xp67 inside the block and keeps BUFx2 on
+ends fed from data input ports, whose long nets slow the weak hold
+buffers at SS (``runs/r15_hold_cells.rst``, ``runs/r16_port_hold.rst``).
+With the later AXI4-Lite tree this took the hold cells from 12,876 in
+r14 to 7,951 in r17, which ended SIGNOFF PASS
+(``runs/r17_fresh_clone.rst``).
 
 Design review and the issues found since are listed in
 ``doc/design_review.rst``.

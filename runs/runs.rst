@@ -64,12 +64,21 @@ r15   f4f28d3   hold repair with the kit's      GDS,       +0.6      0         +
 r16   d799c16   BUFx2 on input-port ends,       global     +26.0     0         +4.8      0         --      16,572 um2  149,831
                 hold buffers inside; restart    route      (GR)      (GR)      (GR)
                 from r15's placement
+r17   e7b3b1d   one make signoff from a fresh   GDS,       +68.8     0         +6.9      0         0       16,572 um2  150,817
+                clone: hold buffers inside,     sign-off   (sign-    (sign-    (sign-              (deck)
+                BUFx2 at input ports, later     PASS       off)      off)      off)
+                AXI4-Lite tree, ECO
+                capacitance margin
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
-The whole sign-off run of record is r14's (``r14_fresh_clone.rst``,
-``signoff.csv``), one ``make signoff`` from a fresh clone of 9518d72, which
-has r12's sources, into an empty folder. It ended SIGNOFF PASS with 28
-checks passed, setup +59.0 ps at SS and hold +5.3 ps at FF, and repeated
+The whole sign-off run of record is r17's (``r17_fresh_clone.rst``,
+``signoff.csv``), one ``make signoff`` from a fresh clone of e7b3b1d into
+an empty folder. It ended SIGNOFF PASS with 28 checks passed, setup +68.8
+ps at SS and hold +6.9 ps at FF, with 7,951 hold cells against r14's
+12,876. Before it, r14 (``r14_fresh_clone.rst``), one ``make signoff``
+from a fresh clone of 9518d72, which has r12's sources, into an empty
+folder, ended SIGNOFF PASS with 28 checks passed, setup +59.0 ps at SS
+and hold +5.3 ps at FF, and repeated
 every figure of r12 (``r12_hold_margin.rst``), which had redone the ECO and
 finish stages of r11 with hold margins of 8 ps inside the block and 30 ps
 at input-port ends. r11, from a fresh clone into an empty folder, ended
@@ -85,16 +94,18 @@ Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r06_eco.rst``, ``r07_closure.rst``, ``r08_bank_gap.rst``,
 ``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``,
 ``r12_hold_margin.rst``, ``r13_fresh_clone.rst``,
-``r14_fresh_clone.rst``, ``r15_hold_cells.rst``, ``r16_port_hold.rst``.
+``r14_fresh_clone.rst``, ``r15_hold_cells.rst``, ``r16_port_hold.rst``,
+``r17_fresh_clone.rst``.
 r15 cut the hold cells from r14's 12,876 to 5,595 and ended SIGNOFF FAIL
 on one capacitance miss, with setup +0.6 ps at SS on the feature-bus
 inputs, whose nets had taken the weak hold buffers; r16 gives those ends
-BUFx2 again and was judged at global routing only. The whole sign-off run on
+BUFx2 again and was judged at global routing only; r17 took both with the
+ECO's capacitance margin through a whole build to SIGNOFF PASS. The whole sign-off run on
 r09's routed level before its ECO failed only hold, the port skew of eight
 output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to
 r09 is the router's own count after its last pass, and their timing is
 extracted (r07 to r09 before their ECO), with the global-route figures in
-brackets. The r10 to r12, r14 and r15 rows give sign-off's figures, their DRC count that of
+brackets. The r10 to r12, r14, r15 and r17 rows give sign-off's figures, their DRC count that of
 the deck on 160 of the die's 800 windows. Cell area is that of
 synthesis. Cells are counted at the last stage reached, taps left out.
