@@ -157,9 +157,35 @@ BUFx2 inside                             103                 103
 =======================================  ==================  ==================
 
 The chains from input ports hold 43% of the hold cells, about six BUFx2
-for each of the 589 port ends that the tree stage repairs. Why those ends
-need chains of that length, when sign-off reads the port registers within
-16.7 ps of the mean arrival at SS, has not been traced.
+for each of the 589 port ends that the tree stage repairs. A hold report
+on r17's ``4_1_tree.odb`` with ``constraints/flow.sdc`` and placement
+parasitics (a script run by hand, not kept; the three scenes of the flow
+in one session, and SS and FF each alone, agreed within 6 ps) shows where
+the need comes from, at ``s_axil_wdata[18]`` into
+``u_regs/write_data[18]`` at SS::
+
+    0.1  492.6 ^ u_regs/planes[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0  492.6 v input external delay
+    0.6  568.2 ^ u_regs/write_data[18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   10.0  578.2   clock uncertainty
+    0.0  578.2   clock reconvergence pessimism
+    5.2  583.4   library hold time
+              -69.6   slack (VIOLATED)
+
+The input delay counts from the register that the SDC takes as
+reference, at its early arrival, and the capture register is taken at its
+late arrival. The two share the clock port and the tree's first buffers,
+but a reference pin gets no reconvergence credit, so the 5% derate works
+on the whole insertion delay on both sides: of the 75.6 ps between them,
+about 53 ps is derate and 22.6 ps the registers' own skew. With the 10 ps
+of hold uncertainty and the 5 ps of hold time, a port end needs about
+91 ps of data delay at SS, some 70 ps more than its wire and input buffer
+give, and ``feat_in_data[68]`` into ``u_feature/stage1_data[68]`` reads
+-68.6 ps alike. The chains therefore answer the constraint as written,
+and sign-off, whose SDC takes its reference registers the same way, finds
+the port ends at +28.9 ps or more at FF. Cutting
+them would need a reference that shares the capture's clock path, or
+budgets that say how early the SoC's launch may be; neither was tried.
 
 The clock report (``scripts/clock_report.tcl``, ``r17_clock_report.txt``)
 reads a register clock slew of 44.8 ps at TT and these trees:

@@ -20,12 +20,12 @@ edge.
 
 ## Targets and results
 
-This is release 1.2 of the block. Every figure below comes from run r17
+Release 1.2 of the block is commit 4c32b71. Every figure below comes from run r17
 (`runs/r17_fresh_clone.rst`), a single `make signoff CORES=6
 SIGNOFF_JOBS=9` from a fresh clone of commit e7b3b1d into an empty build
 folder, which ended SIGNOFF PASS (28 checks) with every own check passing
-and is recorded in `runs/signoff.csv`. This commit differs from e7b3b1d
-in documents and run records only. A `signoff run signoff/rhinestone_dpe.toml --release` on r17's folder
+and is recorded in `runs/signoff.csv`. Release 1.2 and this commit differ
+from e7b3b1d in documents and run records only. A `signoff run signoff/rhinestone_dpe.toml --release` on r17's folder
 ended SIGNOFF PASS as well (29 checks, its record check comparing 20
 figures with `runs/signoff.csv`). Release 1.1 was
 commit c8975cd (run r14, `runs/r14_fresh_clone.rst`) and release 1.0
@@ -81,8 +81,10 @@ script, not a sign-off figure.
 
 Known weaknesses: hold repair still adds 7,951 cells (5% of the placed
 cells), and 3,426 of them are BUFx2 on the chains of 589 ends fed from
-input ports, about six an end, whose cause has not been traced
-(`runs/r17_fresh_clone.rst`). The ECO stage routes the whole level
+input ports, about six an end: the port budgets count from a reference
+register's early arrival, with no reconvergence credit against the
+capture register's late one, so the 5% derate on both insertion delays
+asks for some 70 ps of added delay at SS (`runs/r17_fresh_clone.rst`). The ECO stage routes the whole level
 again (61 min in r17), because the incremental form stopped on a pin
 that a later pass's worker edge split (`runs/r09_clean_build.rst`).
 The mutant draw leaves one survivor, the lost reset of `u_cost.sad_valid`,
