@@ -126,8 +126,9 @@ stage with its second routing 74, finish and GDS 5, and the sign-off part
 67. CI runs `make test CORES=8 SIGNOFF_JOBS=6` and took 12.8 minutes alone
 in a clean clone with an empty HOME on commit 2b3d515, 21.9 minutes on
 b8b6251 beside a flow run's synthesis and placement, and 24.6 minutes
-(1,475 s) on 9518d72, and the project's CI passed in 637 s on 87ad28a
-(aim 20 minutes, limit 25).
+(1,475 s) on 9518d72; the project's CI passed in 637 s on 87ad28a, and
+`.ci/run` in a clean clone of 4c32b71 with an empty HOME took 11.4
+minutes (aim 20 minutes, limit 25).
 
 ## Layout of the repository
 
