@@ -92,13 +92,13 @@ set_output_delay {*}$core_outside -max $feature_budget $feature_outputs
 set_output_delay {*}$core_outside -min 0 $feature_outputs
 
 # Scan chains
-# Chains 0 to 11 shift on clk and chains 12 to 15 on axil_clk.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-                             scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-                              scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set axil_scan_in [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set axil_scan_out [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+# Chains 0 to 13 shift on clk and chains 14 and 15 on axil_clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set axil_scan_in [get_ports {scan_in[14] scan_in[15]}]
+set axil_scan_out [get_ports {scan_out[14] scan_out[15]}]
 set core_scan_budget [expr {0.3 * $core_period}]
 set axil_scan_budget [expr {0.3 * $axil_period}]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in

@@ -290,25 +290,16 @@ for {set round 0} {$round < 4} {incr round} {
 puts "eco: $upsized clock drivers sized up"
 
 # On extracted wires the flow's counts agree with sign-off's, so the ECO
-# repairs slew to 5% inside the limit (capacitance below). In r07 the margins of settings.tcl (20%
-# and 10 ps) turned 2 slew and 4 capacitance misses into 309 buffers.
-# Hold is repaired to 8 ps. With 3 ps, r11 ended with 123 ends under 5 ps
-# at FF, 79 of them ends that lay between 3 and 5 ps before the ECO and were
-# left alone. The reroute moves hold little: between r11's first routing and
-# its second, 99% of the FF ends under 25 ps moved by less than 1.6 ps, and
-# the ends the ECO left unchanged lost at most 4.3 ps (scripts/hold_margin.tcl
-# on 5_2_detail_route and 6_final, one corner loaded). 8 ps thus leaves
-# about 5 ps after the reroute, the margin that a parent's flat timing takes
-# from a block's hold (4 to 6 ps in the sign-off tool's closing notes, asap7).
-# The cell count weighs little here, since the stage routes the whole level
-# again (see below).
+# repairs slew to 5% inside the limit (capacitance below). In r07 the 20%
+# margins of settings.tcl turned 2 slew and 4 capacitance misses into 309
+# buffers.
+# Hold is repaired to eco_hold_margin of settings.tcl, which gives its reason.
 # Capacitance is repaired to 15% inside the limit, because the second
 # routing of the whole level can lengthen a net: in r15 the fetch select
 # net u_fetch/_10865_ went from 18.90 to 21.54 fF of wire between the two
 # routings' extractions (+14%), and its driver ended 3% over its 23.04 fF
 # limit at sign-off.
 set eco_electrical_margins {-slew_margin 5 -cap_margin 15}
-set eco_hold_margin 8
 repair_design {*}$eco_electrical_margins
 repair_timing -setup -skip_last_gasp -max_passes 5
 repair_hold $eco_hold_margin

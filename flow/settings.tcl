@@ -56,7 +56,7 @@ set north_srams {fakeram_256x64 fakeregfile_128x64}
 
 # Scan
 # Chains by clock domain, as scan_in and scan_out bit numbers.
-set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11} axil_clk {12 13 14 15}}
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} axil_clk {14 15}}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_tie_master TIELOx1_ASAP7_75t_L
 set scan_excluded {u_core_reset/* u_axil_reset/*}
@@ -89,4 +89,14 @@ set padded_modules {u_stepper u_regs u_cost u_sweep}
 set electrical_margins {-slew_margin 20 -cap_margin 20}
 set tree_hold_margin 5
 set route_hold_margin 8
-set eco_hold_margin 10
+# The ECO repairs hold to 8 ps on extracted wires. With 3 ps, r11 ended
+# with 123 ends under 5 ps at FF, 79 of them ends that lay between 3 and 5 ps before the ECO and were
+# left alone. The reroute moves hold little: between r11's first routing and
+# its second, 99% of the FF ends under 25 ps moved by less than 1.6 ps, and
+# the ends the ECO left unchanged lost at most 4.3 ps (scripts/hold_margin.tcl
+# on 5_2_detail_route and 6_final, one corner loaded). 8 ps thus leaves
+# about 5 ps after the reroute, the margin that a parent's flat timing takes
+# from a block's hold (4 to 6 ps in the sign-off tool's closing notes, asap7).
+# The cell count weighs little here, since the stage routes the whole level
+# again (flow/eco.tcl).
+set eco_hold_margin 8

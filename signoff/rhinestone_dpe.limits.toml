@@ -5,9 +5,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 50,000 placed cells, because
-# synthesis settings alone move the count by about half.
-cells = 100000
+# Planned size: about 50,000 placed cells. The size check allows 1.5 times
+# this in synthesized cells.
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
