@@ -13,7 +13,7 @@ set feature_band_max 44.0
 set feature_layers {M4 M6}
 set top_signal_layer M7
 set power_only_layers {M8 M9}
-set chain_target {clk 12 axil_clk 4}
+set chain_target {clk 14 axil_clk 2}
 set clock_ports {clk clk axil_clk s_axil_aclk}
 
 # Macro plan: instance, master, orientation, edges it is flush with
@@ -29,6 +29,8 @@ set macro_plan {
     u_cost/u_ref/u_macro      fakeram_256x64     MY {north}
     u_cost/u_diffrows/u_macro fakeregfile_128x64 R0 {north}
 }
+
+source [file join [file dirname [info script]] scan_split.tcl]
 
 set failures 0
 
@@ -539,6 +541,10 @@ foreach {clock count} $chain_target {
     if {[llength $lengths]} {
         lappend summary "$clock [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
     }
+}
+# Across the domains, the longest chain must be as short as the split allows.
+if {![llength $chain_errors]} {
+    lappend chain_errors {*}[scan_split_errors $chain_lengths]
 }
 result scan_chains [expr {[llength $chain_errors] == 0}] \
     [expr {[llength $chain_errors] ? "$stitched stitched; [join $chain_errors {; }]" : [join $summary ", "]}]
