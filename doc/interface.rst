@@ -49,7 +49,7 @@ port                      dir   width  clock        use
 ``feat_out_sideband``     out   8      clk
 ``scan_en``               in    1      both         scan shift enable
 ``scan_mode``             in    1      static       test mode (reset bypass)
-``scan_in``               in    16     both         chain inputs, 0 to 11 on ``clk``
+``scan_in``               in    16     both         chain inputs, 0 to 13 on ``clk``
 ``scan_out``              out   16     both         chain outputs (low until stitched)
 ========================  ====  =====  ===========  ==================================
 
@@ -76,7 +76,8 @@ Bits 31:0 carry the even column and bits 63:32 the odd one, each as
 the cost is the best 5x5 cost, at most 12,750. ``tlast`` marks beat 391.
 ``tvalid`` never falls before its beat is taken, and the receiver may hold
 ``tready`` low for any time, in which case the block stops issuing once its
-output buffer and the sweep's drain are full.
+output buffer and the sweep's drain are full. The output FIFO holds eight
+beats.
 
 Feature bus
 -----------
@@ -85,7 +86,9 @@ Feature bus
 every cycle. On every cycle in which ``feat_out_valid`` is high,
 ``feat_out_data`` and ``feat_out_sideband`` equal the input's of two cycles
 earlier. Between valid beats they hold their last value. No reset affects the
-pass-through, and it runs in every mode.
+pass-through. It runs in functional use and in scan mode with ``scan_en`` low;
+with ``scan_en`` high its registers shift on the core chains, and
+``feat_out`` carries shift data.
 
 AXI4-Lite
 ---------
@@ -95,11 +98,14 @@ rise together for one cycle once both ``AWVALID`` and ``WVALID`` are high, and
 the write is answered on B once it has taken effect. ``ARREADY`` is high while
 no read is in progress, and R follows one or more cycles after AR. All
 responses are OKAY. Unmapped addresses, and addresses whose two low bits are
-not zero, read as zero and ignore writes. Byte strobes apply to every writable
-register. After a reset the readies first rise one cycle after the reset ends.
+not zero, read as zero and ignore writes, and are never held. Byte strobes
+apply to every writable register. After a reset the readies first rise one
+cycle after the reset ends.
 
-A read and a write of the same register in the same cycle return the old
-value on R and then update the register. Reads are never held.
+A write takes effect on the edge that raises BVALID: a read taken on or
+after that edge returns the new value, and one taken earlier the old. A read
+and a write of the same register in the same cycle thus return the old value
+on R and then update the register. Reads are never held.
 
 Register map
 ~~~~~~~~~~~~
@@ -112,7 +118,8 @@ offset         name             access  fields
                                         flag; reads as 0
 0x008          ``STATUS``       RO/W1C  bit 0 ``COMMIT_PENDING`` (RO), bit 1
                                         ``TILE_ACTIVE`` (RO), bit 2 ``FRAME_ERROR``
-                                        (write 1 to clear)
+                                        (write 1 to clear; a new framing error
+                                        wins over a clear that meets it)
 0x00C          ``CONFIG``       RO      bits 4:0 ``LANES`` (8)
 0x010          ``PLANES``       RW      bits 7:0 plane count minus one
 0x100 + 0x80v  ``H0[v][i]``     RW      view ``v`` (0 to 3), entry ``i`` (0 to 8) at
@@ -121,8 +128,9 @@ offset         name             access  fields
 + 4i
 =============  ===============  ======  ===========================================
 
-``PLANES``, ``H0`` and ``DELTA`` form the pending bank. A tile uses the bank as
-it stood when the tile started.
+Reserved bits read as zero and ignore writes. ``PLANES``, ``H0`` and
+``DELTA`` form the pending bank. A tile uses the bank as it stood when the
+tile started.
 
 Commit flag
 ~~~~~~~~~~~
@@ -140,12 +148,16 @@ clears. The held write then takes effect and is answered, so a second commit
 while one is pending sets the flag again for the next tile. When the copy and
 a held write fall in one cycle, the copy comes first and takes the bank
 before the write. Writes to other registers, and reads, proceed while the
-flag is set, except that a write waits behind a held one.
+flag is set, except that a write waits behind a held one. A held write also
+holds back the master's later writes, so software that must not stall waits
+for ``COMMIT_PENDING`` = 0 before writing the next bank.
 
 A core reset holds the flag clear for as long as it lasts, and so releases a
 held write. A commit that takes effect during a core reset, a released one
 included, is answered on B and has no effect, so software commits again after
-the reset. An AXI4-Lite reset clears the flag, the pending bank and
+the reset. A commit taken before the fourth ``clk`` edge after ``rst_n``
+rises may have no effect, and one taken after it always counts. An AXI4-Lite
+reset clears the flag, the pending bank and
 ``PLANES``. ``FRAME_ERROR`` lives in the core domain and is cleared by a core
 reset, not by an AXI4-Lite reset. ``TILE_ACTIVE`` is high from a tile's start
 until its last beat enters the output buffer.

@@ -216,7 +216,10 @@ The feature-bus pass-through has no reset and ignores both.
 The sign-off modes are ``func``, with ``scan_en`` and ``scan_mode`` held at 0,
 and ``shift``, with both at 1 and both clocks at 100 MHz. Capture runs at
 functional speed and is covered by ``func``. Scan has 16 chains, stitched by
-location: 12 on ``clk`` and 4 on ``axil_clk``, balanced in length.
+location: 14 on ``clk`` and 2 on ``axil_clk``, each clock's chains within one
+flop of each other. Every pattern shifts as many cycles as the longest chain
+has flops, so the split between the clocks is the one, for the scan flop
+counts of each, whose longest chain is shortest.
 
 Tile framing
 ------------
@@ -228,8 +231,13 @@ four beats a row). Byte ``n`` of a beat is pixel ``n`` from the left, in bits
 1,087, the partial tile is dropped and the next beat starts a new tile. If
 ``tlast`` is missing on beat 1,087, the tile is dropped and the ingest
 discards beats up to and including the next ``tlast``. Either case sets the
-sticky ``FRAME_ERROR`` status bit. A dropped tile produces no output and uses
-no parameters.
+sticky ``FRAME_ERROR`` status bit. ``FRAME_ERROR`` is set when the ingest
+handles the offending beat (an early ``tlast``, or beat 1,087 without
+``tlast``), which waits while both window buffers are full. A new framing
+error wins over a clear that meets it. A dropped tile produces no output and
+uses no parameters. The parameters committed for a dropped tile go to the
+next tile, so after ``FRAME_ERROR`` software resets the core, with the pixel
+source and the receiver, and commits again.
 
 Structure
 ---------
@@ -485,10 +493,12 @@ M5 (SRAM)  0.312 um, 1.08 um pitch                     SRAM M4 supply stripes; M
 M1, M2     followpin rails, 0.018 um                   each other
 =========  ==========================================  =========================================
 
-M6 and M7 carry no straps, only the stacks between M5 and M8, each at most
-four cuts high so that its M6 pad stays under the deck's 0.64 um and closes
-about six M6 tracks. The deck allows no M9 wire wider than 2 um, hence the
-pairs, and the kit's LEF allows no M8 wire wider than 2 um. M8 and M9 carry
+M6 and M7 carry no straps, only the stacks between M5 and M8. They are four
+cuts high, and eight over the reference buffer and the difference rows
+(R20), so that each M6 pad stays under the deck's 0.64 um (0.614 um at eight
+cuts); a four-cut pad closes about six M6 tracks. The deck allows no M9
+wire wider than 2 um, hence the pairs, and the kit's LEF allows no M8 wire
+wider than 2 um. M8 and M9 carry
 no signals. The M5 straps take about 5% of the M5 tracks, as before, and M6
 gets back the 7% that its straps took in r05. The stack pads close about 12%
 of the M6 tracks where a horizontal route has to cross them end to end,
