@@ -42,9 +42,11 @@ R11    The feature band of 20 um lacks M6 tracks         medium    South band of
 R12    The cell budget leaves out hold repair and scan   medium    Cells counted by class at each run; macro clock       ``runs/`` cell counts at synthesis and placement
                                                                    arrival chosen to limit hold buffers                  (r01, r02), after the tree and after routing
                                                                                                                          (r04, r05)
-R13    13 core and 3 AXI4-Lite chains cannot balance     low       12 core and 4 AXI4-Lite chains                        12 chains of 1,423 or 1,424 and 4 of 603 or 604
-                                                                                                                         (r05); ``scripts/scan_shift_check.sh`` shifts
-                                                                                                                         through all 16
+R13    13 core and 3 AXI4-Lite chains cannot balance     low       The split follows the scan flop counts of each        14 chains of 1,220 and 2 of 1,207 (r18); the
+                                                                   clock so that the longest chain is shortest: 14       floorplan check's ``scan_chains`` item against
+                                                                   core and 2 AXI4-Lite chains                           the best split (``tests/cases/scan_split_bad``);
+                                                                                                                         ``scripts/scan_shift_check.sh`` shifts through
+                                                                                                                         all 16
 R14    After a core reset, each tile runs with the       high      A core reset clears the commit flag and releases a    bench ``core_reset`` (tiles with different
        previous tile's parameters (flag survives the               held write; no tile starts until a new commit         parameters; flag read after reset)
        reset)
