@@ -316,7 +316,7 @@ Scan
 ----
 
 The block has 16 scan chains, stitched by location after placement. The
-figures here were read from the scan report of r09
+figures here were read from the scan report of r18
 (``reports/scan_chains.txt``). The first two flops of each reset
 synchronizer are left out, and all other registers are on the chains,
 19,494 scan flops in all.
@@ -324,13 +324,13 @@ synchronizer are left out, and all other registers are on the chains,
 ============  ===============  =================================  ===============
 chains        clock            ``scan_in`` and ``scan_out`` bits  flops per chain
 ============  ===============  =================================  ===============
-0 to 3        ``clk``          0 to 3                             1,424
-4 to 11       ``clk``          4 to 11                            1,423
-12 and 13     ``s_axil_aclk``  12 and 13                          604
-14 and 15     ``s_axil_aclk``  14 and 15                          603
+0 to 13       ``clk``          0 to 13                            1,220
+14 and 15     ``s_axil_aclk``  14 and 15                          1,207
 ============  ===============  =================================  ===============
 
 The ``clk`` chains hold 17,080 flops and the ``s_axil_aclk`` chains 2,414.
+Every pattern shifts 1,220 cycles, as many as the longest chain has flops;
+no other split of the 16 chains between the clocks gives a shorter one.
 
 ``scan_en`` selects shift and is held high for the whole shift. It is also
 the test enable of each clock gate. ``scan_mode`` is a static test mode,
@@ -340,7 +340,7 @@ pins, with the edges aligned as in functional use. Capture runs at
 functional speed, which the functional mode covers. In shift mode each port
 has 30% of the 10 ns period, 3 ns, outside the block.
 
-The pass-through registers are on the core chains (chain 0 of r09 starts at
+The pass-through registers are on the core chains (chain 0 of r18 starts at
 ``u_feature/stage1_data[0]``), so while ``scan_en`` is high ``feat_out``
 carries shift data, not the feature bus.
 
@@ -363,9 +363,9 @@ clock            ports                                       input     output
 ``s_axil_aclk``  ``s_axil_*``                                900 ps    900 ps
 ``clk``          ``feat_in_*``                               550 ps
 ``clk``          ``feat_out_*``                                        550 ps
-``clk``          ``scan_in`` and ``scan_out`` bits 0 to 11,  300 ps    300 ps
+``clk``          ``scan_in`` and ``scan_out`` bits 0 to 13,  300 ps    300 ps
                  ``scan_en``, ``scan_mode``
-``s_axil_aclk``  ``scan_in`` and ``scan_out`` bits 12 to     600 ps    600 ps
+``s_axil_aclk``  ``scan_in`` and ``scan_out`` bits 14 and    600 ps    600 ps
                  15, ``scan_en``, ``scan_mode``
 both             each port in shift mode                     3,000 ps  3,000 ps
 ===============  ==========================================  ========  ========
