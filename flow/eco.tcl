@@ -124,10 +124,16 @@ proc iterm_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Sign-off counts the first flop of each scan chain as a port register too,
+# since scan_in reaches its SI pin in every mode: in r18 the head of chain
+# 10, u_stepper/step_delta[77], hung 51.8 ps after the clk mean at SS, one
+# of two port registers over the limit, and this stage had not looked at
+# it. scan_en, scan_mode and the resets, which reach every register, are
+# left out.
 sta::worst_slack_cmd max
 set data_ports {}
 foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|rst_n|s_axil_aresetn)} [get_full_name $port]]} {
+    if {![regexp {^(scan_en|scan_mode|rst_n|s_axil_aresetn)$} [get_full_name $port]]} {
         lappend data_ports $port
     }
 }

@@ -17,6 +17,11 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# Final views
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [concat $fillers $tap_master] $build_dir/6_final.v
+
 # Extracted timing
 # Each corner reads the SPEF for itself, because with one read for both the
 # fast corner's hold came out a few ps off.
@@ -34,58 +39,8 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $rep
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end > $reports/final_hold.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/final_hold.txt
-
-# Last slew misses
-# The ECO repairs slew on the first routing's extraction, and its second
-# routing of the whole level can lengthen a net past the limit: in r18 the
-# net from u_out/_5868_ (BUFx2, LVT) to the output buffer of
-# m_axis_depth_tdata[24] read 326.4 ps at SS against 320 ps here and in
-# sign-off. A load pin over its limit gets its net's driver swapped for the
-# SLVT cell of the same name and size, whose footprint and pins are those of
-# the LVT cell, so the routes and the SPEF stand and only the GDS changes.
-proc slew_violators {file} {
-    report_check_types -max_slew -violators > $file
-    set pins {}
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $channel
-    return $pins
-}
-set swapped {}
-foreach name [slew_violators $reports/final_slew_before.txt] {
-    set pin [get_pins $name]
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-        error "finish: $name has [llength $driver] drivers"
-    }
-    set cell [get_cells -of_objects $driver]
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-    set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster] || [set replacement [[ord::get_db] findMaster $faster]] eq "NULL"} {
-        puts "finish: $name over its slew limit, driver [get_full_name $cell] ($master) has no SLVT twin"
-        continue
-    }
-    $inst swapMaster $replacement
-    lappend swapped "[get_full_name $cell] $master -> $faster for $name"
-}
-puts "finish: [llength $swapped] drivers swapped to SLVT for slew"
-foreach line $swapped {
-    puts "finish:   $line"
-}
-if {[llength $swapped]} {
-    puts [timing_summary "final, extracted, after the swaps"]
-}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area
-
-# Final views
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells [concat $fillers $tap_master] $build_dir/6_final.v
 
 # GDS
 # KLayout reads the DEF with a technology file whose LEF paths count from
