@@ -10,15 +10,19 @@ and the scan ports are on the south edge. The behaviour at the ports is
 specified in the interface document, and the reasons for the floorplan are
 in the specification, section Floorplan.
 
-The block is signed off, as release 1.2. Its run of record is r17, a
-single ``make signoff`` from a fresh clone of commit e7b3b1d into an empty
-build folder, which ended SIGNOFF PASS (``runs/r17_fresh_clone.rst``).
-Every figure below is r17's unless another run is named with it. The views
-to hand over are r17's. Release 1.1 (run r14) built both clock trees to
-one insertion delay and repaired hold with BUFx2 alone; release 1.2 builds
-the AXI4-Lite tree later (see Clocks) and uses the kit's hold buffers
-inside the block, so a SoC that balanced to release 1.1's views must take
-the new insertion delays. The kit's SRAMs
+The block is not signed off. Its run of record is r18, a single
+``make signoff`` from a fresh clone of commit 1600632 into an empty build
+folder (``runs/r18_scan_split.rst``), whose sign-off ended SIGNOFF FAIL with 25 checks passed: the
+size item is open, because the level synthesizes to 124,460 cells as the
+size check counts them against the 75,000 that the planned 50,000 placed
+cells allow (specification, section Floorplan), and two checks fail, the
+port skew of two ``clk`` port registers (51.8 ps against 50 ps at SS, see
+Clocks) and the slew at one output buffer's input (326.4 ps against
+320 ps, see Sign-off). The database handed over is r18's final database,
+and the views to hand over are those written from it, with these misses.
+Every figure below is r18's unless another run is named with it. Against
+release 1.2 (run r17) the scan chains are split 14 and 2 (see Scan), and
+the two ``scan_in`` bits 12 and 13 move from ``s_axil_aclk`` to ``clk``. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
 and no layout. Figures that rest on them are marked as estimates.
 
@@ -150,12 +154,12 @@ power is left out.
 ======  =================================  ======
 mode    power                              run
 ======  =================================  ======
-func    146.1 mW (estimate, workload)      r17
-shift   24.0 mW (estimate, vectorless)     r17
+func    146.1 mW (estimate, workload)      r18
+shift   24.1 mW (estimate, vectorless)     r18
 ======  =================================  ======
 
 Of the 146.1 mW the SRAMs take 87.3 mW (estimate), the clock tree
-13.7 mW, the registers 13.9 mW and the combinational cells 31.3 mW, leakage,
+13.6 mW, the registers 13.9 mW and the combinational cells 31.3 mW, leakage,
 1.8 mW, included (sign-off's figures).
 
 Sign-off measures the workload in the functional mode only. The shift
@@ -163,9 +167,9 @@ figure comes from ``make shift-power`` (``scripts/shift_power.tcl``) on
 the same final database at TT: both clocks at 100 MHz, ``scan_en`` and
 ``scan_mode`` high, and every register and SRAM output changing in half of
 the cycles, as random scan data makes them, carried through the logic by
-the timer. Of the 24.0 mW the registers take 4.3 mW, the clock tree
+the timer. Of the 24.1 mW the registers take 4.3 mW, the clock tree
 2.2 mW, the combinational cells 13.3 mW and the SRAMs 4.3 mW by their
-Liberty views; leakage is 1.7 mW (``runs/r17_shift_power.txt``). The fixed
+Liberty views; leakage is 1.7 mW (``runs/r18_shift_power.txt``). The fixed
 SRAM powers below, which sign-off adds in the functional mode, are not
 included; scaled from the functional clock to 100 MHz they would add at
 most 5.5 mW.
@@ -189,8 +193,8 @@ meets the specification's limit of 3% per rail:
 ====  ================================  ================  ======
 rail  drop                              worst place (um)  run
 ====  ================================  ================  ======
-VDD   1.94%, 13.6 mV (estimate)         (45.3, 92.6)      r17
-VSS   2.18%, 15.3 mV (estimate)         (119.8, 214.4)    r17
+VDD   1.93%, 13.5 mV (estimate)         (45.3, 92.6)      r18
+VSS   2.19%, 15.4 mV (estimate)         (119.8, 214.4)    r18
 ====  ================================  ================  ======
 
 The worst VDD point is a clock buffer of bank 0 at the edge of the west
@@ -223,30 +227,34 @@ because the port budgets count from them.
 clock            SS        FF        port registers from the mean,
                                      SS (limit)
 ===============  ========  ========  =============================
-``clk``          447.2 ps  272.2 ps  16.7 ps (50 ps)
-``s_axil_aclk``  518.8 ps  313.7 ps  10.0 ps (100 ps)
+``clk``          452.4 ps  275.0 ps  51.8 ps (50 ps), missed
+``s_axil_aclk``  518.0 ps  313.1 ps  9.3 ps (100 ps)
 ===============  ========  ========  =============================
 
-The means are those of the project's clock report on r17's final database
-(``scripts/clock_report.tcl``, ``runs/r17_clock_report.txt``), and sign-off
-read the same; the port-register figures are those of r17's sign-off,
-which read 14.1 and 6.5 ps at FF. The two means lie 71.6 ps apart at SS
-and 41.5 ps apart at FF. The paths between the clocks are timed with both
+The means are those of the project's clock report on r18's final database
+(``scripts/clock_report.tcl``, ``runs/r18_clock_report.txt``), and sign-off
+read the same; the port-register figures are those of r18's sign-off. On
+``clk`` two of its 1,347 port registers lie over the limit at SS, the worst
+``u_stepper/step_delta[77]``, the head of scan chain 10, at 504.2 ps
+against the mean of 452.4 ps; the flow's ECO stage, which moves such
+registers to leaf nets near the mean, did not count registers fed from
+``scan_in`` in r18. The two means lie 65.6 ps apart at SS and 38.1 ps apart
+at FF. The paths between the clocks are timed with both
 trees as built, so this offset is inside the block's own slack, and the
-SoC keeps the two pins' edges aligned as above. At TT the means are 335.7
-and 387.8 ps. The clock report gives the spread behind the means:
+SoC keeps the two pins' edges aligned as above. At TT the means are 339.2
+and 387.1 ps. The clock report gives the spread behind the means:
 
 ===============  ======  ==================  ======  ==========
 clock            corner  registers (ps)      skew    worst slew
 ===============  ======  ==================  ======  ==========
-``clk``          SS      414.7 to 519.2      104.5   50.4
-``clk``          FF      253.8 to 312.8      58.9    43.2
-``s_axil_aclk``  SS      512.1 to 528.8      16.8    36.0
-``s_axil_aclk``  FF      309.1 to 320.1      11.0    29.2
+``clk``          SS      417.8 to 523.3      105.6   51.2
+``clk``          FF      254.7 to 315.6      60.8    44.4
+``s_axil_aclk``  SS      511.0 to 527.2      16.2    32.4
+``s_axil_aclk``  FF      308.3 to 318.5      10.2    24.7
 ===============  ======  ==================  ======  ==========
 
-The SRAM clock pins arrive 55 to 105 ps ahead of the ``clk`` mean at SS,
-which keeps the macros' input hold. The clock slew at TT is 44.8 ps at
+The SRAM clock pins arrive 56 to 106 ps ahead of the ``clk`` mean at SS,
+which keeps the macros' input hold. The clock slew at TT is 45.8 ps at
 most at the registers, against 60 ps.
 
 Resets
@@ -301,7 +309,7 @@ in each cycle. In a cycle in which ``feat_out_valid`` is high,
 ``feat_out_data`` and ``feat_out_sideband`` equal the input of two cycles
 earlier, and between valid beats they hold their last value. The testbench
 measured a latency of 2 on each word, on the RTL and on the final netlist
-(r17 sign-off).
+(r18 sign-off).
 
 No reset reaches the pass-through, so the bus keeps running through a reset
 of either domain. Since nothing in it is reset, ``feat_out_valid`` is defined
@@ -345,12 +353,12 @@ The pass-through registers are on the core chains (chain 0 of r18 starts at
 carries shift data, not the feature bus.
 
 The shift check simulates a pattern through each of the 16 chains of the
-final netlist of r17, and it passes. It runs without delays, so it proves
+final netlist of r18, and it passes. It runs without delays, so it proves
 the chain order and polarity, and shift timing is left to the shift mode's
-static timing. In r17 that mode has +6.48 ns of setup slack at SS, and its
-worst hold at FF is +6.9 ps in sign-off and +7.6 ps in the project's hold
-report, which reads ``constraints/shift.sdc`` alone
-(``runs/r17_hold_margin.txt``).
+static timing. In r18 that mode has +6.49 ns of setup slack at SS, and
+its worst hold at FF is +5.9 ps in sign-off and +6.8 ps in the project's
+hold report, which reads ``constraints/shift.sdc`` alone
+(``runs/r18_hold_margin.txt``).
 
 Port timing
 -----------
@@ -382,23 +390,23 @@ The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDC gives each delay against the register clock pin
 nearest the mean arrival at each corner, using ``at_mean_arrival`` from the
 sign-off tool. As an example at SS, a ``clk`` edge at the pin reaches the
-registers 447.2 ps later. A pixel input may then reach its pin up to
-450 ps after that, at 897.2 ps, and a depth output must be at its pin by
-1,000 + 447.2 - 400 = 1,047.2 ps, less the 30 ps setup uncertainty. The SoC's
+registers 452.4 ps later. A pixel input may then reach its pin up to
+450 ps after that, at 902.4 ps, and a depth output must be at its pin by
+1,000 + 452.4 - 400 = 1,052.4 ps, less the 30 ps setup uncertainty. The SoC's
 registers at the other end of each port are clocked at the same insertion
 delay, so the two shares add up to one cycle.
 
-The whole sign-off run of r17 and the project's hold report on its final
+The whole sign-off run of r18 and the project's hold report on its final
 database give, with the mode's derating, uncertainty and drivers:
 
 ===========================  ==============================================
-at the ports                 r17
+at the ports                 r18
 ===========================  ==============================================
-register to output, setup    +92.9 ps at SS, at ``m_axis_depth_tvalid``
+register to output, setup    +66.1 ps at SS, at ``m_axis_depth_tvalid``
                              (sign-off)
-register to output, hold     +44.6 ps at FF, at ``feat_out_data[161]``
+register to output, hold     +43.8 ps at FF, at ``feat_out_data[98]``
                              (sign-off)
-input to register, hold      +28.9 ps at FF, from ``s_axil_awaddr[6]`` to
+input to register, hold      +29.0 ps at FF, from ``s_axil_awaddr[6]`` to
                              ``u_regs/write_address[6]``; none below 30 ps
                              at TT (``scripts/hold_margin.tcl``)
 ===========================  ==============================================
@@ -409,25 +417,25 @@ interface against its budget, with the same derating:
 =========================  ==============  ==============
 port                       setup, SS (ps)  hold, FF (ps)
 =========================  ==============  ==============
-``s_axis_pix_tdata[0]``    +233.5          +35.2
-``s_axis_pix_tready``      +204.0          +49.8
-``m_axis_depth_tready``    +84.9           +57.1
-``m_axis_depth_tdata[0]``  +303.6          +121.0
-``s_axil_wdata[0]``        +775.9          +36.9
-``s_axil_rdata[0]``        +892.6          +70.5
-``feat_in_data[0]``        +129.4          +36.2
-``feat_out_data[0]``       +302.4          +46.1
+``s_axis_pix_tdata[0]``    +233.9          +34.1
+``s_axis_pix_tready``      +205.1          +46.9
+``m_axis_depth_tready``    +90.9           +50.5
+``m_axis_depth_tdata[0]``  +289.2          +127.4
+``s_axil_wdata[0]``        +775.8          +36.9
+``s_axil_rdata[0]``        +888.4          +72.0
+``feat_in_data[0]``        +128.5          +36.0
+``feat_out_data[0]``       +302.5          +46.3
 =========================  ==============  ==============
 
 The ECO stage repairs hold to 8 ps inside the block and to 30 ps at ends
 fed from input ports, judged on the extracted routes, so that the block
 keeps a margin for flat timing of the SoC, which with other parasitics or
-clock paths may read its hold a few picoseconds worse. On r17's final
-database no functional end lies below 5 ps at FF (worst +6.9 ps, 44 below
-8 ps), none below 10 ps at TT or SS, the shift mode's worst is +7.6 ps at
-FF, and the ends fed from input ports keep at least +28.9 ps at FF
+clock paths may read its hold a few picoseconds worse. On r18's final
+database no functional end lies below 5 ps at FF (worst +5.9 ps, 93 below
+8 ps), none below 10 ps at TT or SS, the shift mode's worst is +6.8 ps at
+FF, and the ends fed from input ports keep at least +29.0 ps at FF
 (``scripts/hold_margin.tcl``, one corner a session,
-``runs/r17_hold_margin.txt``). The SoC must not let an input change before
+``runs/r18_hold_margin.txt``). The SoC must not let an input change before
 the clock edge at the block's mean arrival.
 
 Views
@@ -506,26 +514,32 @@ Note the following when using them:
   from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The SPEF and the netlist are those that sign-off judged in r17, and the
-  manifest names the run and the commit. r17's manifest, with the size and
-  SHA-256 of each file, is kept in ``runs/r17_views_manifest.txt``, so
-  that views rebuilt from this release can be compared with it. The
+- The SPEF and the netlist are those that sign-off judged in r18, and the
+  manifest names the run and the commit. r18's manifest, with the size and
+  SHA-256 of each file, is kept in ``runs/r18_views_manifest.txt``, so
+  that views rebuilt from commit 1600632 can be compared with it. The
   netlist, the SPEF and the GDS carry the build folder's path in some net
   names, which Yosys takes from the sources, so their hashes repeat only in
-  a clone at the same path (``/work/r17src``); the LEF, the three Liberty
+  a clone at the same path (``/work/r18src``); the LEF, the three Liberty
   models and both SDCs depend on no path (``runs/r11_fresh_clone.rst``).
 
 Sign-off
 --------
 
-The whole sign-off run of r17 (``signoff run --record``) ended SIGNOFF
-PASS, with 28 checks passed, and a second whole run on the same database
-with ``--release``, under which an open item fails, ended SIGNOFF PASS with
-29 (``runs/r17_fresh_clone.rst``). Releases 1.0 (run r10) and 1.1 (run
-r14) had passed both as well. These checks have limits of their own:
+The whole sign-off run of r18 (``signoff run --record``) ended SIGNOFF FAIL with 25 checks passed
+(``runs/r18_scan_split.rst``): size open, as listed in ``signoff/pending``;
+clocks failing on the port skew of two ``clk`` port registers (see
+Clocks); and electrical failing on one pin, ``output746/A``, the input of
+the output buffer of ``m_axis_depth_tdata[24]``, at 326.4 ps of slew at SS
+in both modes against 320 ps. That net, from ``u_out/_5868_``, was
+lengthened by the ECO stage's second routing after its slew repair. Every
+other check passed. No run with ``--release`` was made, since the open
+size item fails under it. Releases 1.0 (run r10), 1.1 (run r14) and 1.2
+(run r17) had passed both against limits that planned 100,000 cells.
+These checks have limits of their own:
 
 - The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's
-  sample, and found nothing. 54,201 markers lie in 14 rules that the kit's
+  sample, and found nothing. 53,971 markers lie in 14 rules that the kit's
   own blocks break too, which the tool does not judge.
 - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins, and extracted no devices. The SRAMs are black boxes by their

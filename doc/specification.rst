@@ -385,12 +385,18 @@ whole multiples of 1.08 um (20 sites, 4 rows) with a 1.08 um margin, the core
 is 312.12 x 239.76 um and the die 314.28 x 241.92 um.
 
 The RTL is frozen at the sources of commit a58516c, which synthesize to
-131,831 cells and 16,560 um2 of cell area. The planned size of about 50,000
-placed cells is corrected to about 132,000 synthesized and 150,000 placed
-cells, the level as built with ``LANES`` = 8 (155,652 placed in the final
-database of run r12 and 150,817 in that of run r17, taps and fill left
-out). The design was neither padded nor cut to reach either figure. The
-outline above is frozen with the RTL, and ``frozen_die`` in
+131,831 cells and 16,560 um2 of cell area. The requirements plan the block
+at about 50,000 placed cells, which the sign-off size check reads as at most
+75,000 synthesized cells. The level misses that plan: with ``LANES`` = 8 it
+synthesizes to 132,284 cells besides the ten macros, 124,460 with buffers
+and ties set aside as the size check counts them, and run r18 placed 150,845 cells, taps and
+fill left out. The plane stepper with its divider (about 39,400 cells) and
+the fetch network with its eight lanes and sequencer (about 39,700) each
+come near the whole plan. The miss stands open in ``signoff/pending``, so
+sign-off reports the size item OPEN and the block is not signed off. The design was neither padded
+nor cut to change the figure. The outline above, sized from the synthesized
+area at 47%, is correspondingly larger than a block of the planned size
+would need. It is frozen with the RTL, and ``frozen_die`` in
 ``flow/settings.tcl`` holds it, so the floorplan no longer follows the
 synthesized area. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed in ``runs/runs.rst`` with its run.

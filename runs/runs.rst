@@ -69,13 +69,28 @@ r17   e7b3b1d   one make signoff from a fresh   GDS,       +68.8     0         +
                 BUFx2 at input ports, later     PASS       off)      off)      off)
                 AXI4-Lite tree, ECO
                 capacitance margin
+r18   1600632   one make signoff from a fresh   GDS,       +60.3     0         +5.9      0         0       16,572 um2  150,845
+                clone: scan split 14 and 2,     sign-off   (sign-    (sign-    (sign-              (deck)
+                ECO hold margin set once,       FAIL       off)      off)      off)
+                50,000 cells planned            (size,
+                                                clocks,
+                                                electr.)
+r19   5e7f181   r18's folder through a finish   sign-off   --        --        --        --        FAIL    16,572 um2  150,845
+                stage that swaps a slew pin's   FAIL                                               (deck,
+                driver to SLVT; not kept        (drc)                                              GDS)
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
-The whole sign-off run of record is r17's (``r17_fresh_clone.rst``,
-``signoff.csv``), one ``make signoff`` from a fresh clone of e7b3b1d into
-an empty folder. It ended SIGNOFF PASS with 28 checks passed, setup +68.8
-ps at SS and hold +6.9 ps at FF, with 7,951 hold cells against r14's
-12,876. Before it, r14 (``r14_fresh_clone.rst``), one ``make signoff``
+The whole sign-off run of record is r18's (``r18_scan_split.rst``,
+``signoff.csv``), one ``make signoff`` from a fresh clone of 1600632 into
+an empty folder, with the scan chains split 14 and 2 and the limits
+planning 50,000 cells. It ended SIGNOFF FAIL with 25 checks passed: size open as listed, the
+port skew of two ``clk`` port registers 1.8 ps over its limit, and one
+slew pin 6.4 ps over. r19 cleared the slew pin in the finish stage but
+broke the GDS, and was stopped. Before them, r17 (``r17_fresh_clone.rst``),
+one ``make signoff`` from a fresh clone of e7b3b1d, ended SIGNOFF PASS
+with 28 checks passed against limits that planned 100,000 cells, setup
++68.8 ps at SS and hold +6.9 ps at FF, with 7,951 hold cells against
+r14's 12,876. Before it, r14 (``r14_fresh_clone.rst``), one ``make signoff``
 from a fresh clone of 9518d72, which has r12's sources, into an empty
 folder, ended SIGNOFF PASS with 28 checks passed, setup +59.0 ps at SS
 and hold +5.3 ps at FF, and repeated
@@ -95,7 +110,7 @@ Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r09_clean_build.rst``, ``r10_signoff.rst``, ``r11_fresh_clone.rst``,
 ``r12_hold_margin.rst``, ``r13_fresh_clone.rst``,
 ``r14_fresh_clone.rst``, ``r15_hold_cells.rst``, ``r16_port_hold.rst``,
-``r17_fresh_clone.rst``.
+``r17_fresh_clone.rst``, ``r18_scan_split.rst`` (r18 and r19).
 r15 cut the hold cells from r14's 12,876 to 5,595 and ended SIGNOFF FAIL
 on one capacitance miss, with setup +0.6 ps at SS on the feature-bus
 inputs, whose nets had taken the weak hold buffers; r16 gives those ends
@@ -106,6 +121,6 @@ output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to
 r09 is the router's own count after its last pass, and their timing is
 extracted (r07 to r09 before their ECO), with the global-route figures in
-brackets. The r10 to r12, r14, r15 and r17 rows give sign-off's figures, their DRC count that of
+brackets. The r10 to r12, r14, r15, r17 and r18 rows give sign-off's figures, their DRC count that of
 the deck on 160 of the die's 800 windows. Cell area is that of
 synthesis. Cells are counted at the last stage reached, taps left out.
