@@ -97,8 +97,9 @@ the RTL with the final netlist rests on 20,000 random cycles for 36 of its
 there. The shift-mode power is a vectorless estimate of the project's own
 script, not a sign-off figure.
 
-Known weaknesses: hold repair adds 7,973 cells, and about 3,400 of them
-are BUFx2 on the chains of 589 ends fed from input ports, about six an
+Known weaknesses: hold repair adds 7,973 cells. The tree stage of r18
+again gave the 589 ends fed from input ports 3,457 of them (in r17, 3,426
+BUFx2 on such chains were traced on the final database), about six an
 end: the port budgets count from a reference register's early arrival,
 with no reconvergence credit against the capture register's late one, so
 the 5% derate on both insertion delays asks for some 70 ps of added delay
