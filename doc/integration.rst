@@ -236,9 +236,9 @@ The means are those of the project's clock report on r18's final database
 read the same; the port-register figures are those of r18's sign-off. On
 ``clk`` two of its 1,347 port registers lie over the limit at SS, the worst
 ``u_stepper/step_delta[77]``, the head of scan chain 10, at 504.2 ps
-against the mean of 452.4 ps; the flow's ECO stage, which moves such
-registers to leaf nets near the mean, did not count registers fed from
-``scan_in`` in r18. The two means lie 65.6 ps apart at SS and 38.1 ps apart
+against the mean of 452.4 ps, and ``u_stepper/step_delta[65]``, the head
+of chain 9, is the other. Both hang on the stepper's gated clock, which
+the flow's ECO stage does not move to other leaf nets. The two means lie 65.6 ps apart at SS and 38.1 ps apart
 at FF. The paths between the clocks are timed with both
 trees as built, so this offset is inside the block's own slack, and the
 SoC keeps the two pins' edges aligned as above. At TT the means are 339.2

@@ -152,7 +152,15 @@ chain 10 (``scan_in[10]`` reaches its SI pin), and sign-off counts every
 register on a port path as a port register, 1,347 on ``clk`` against the
 1,335 that the ECO stage looked at, which had left out the ``scan_in``
 ports with ``scan_en`` and ``scan_mode``. Its worst lay at +49.6 ps of
-the mean, and it moved eight registers. The slew miss lies on the net from
+the mean, and it moved eight registers. 58fbc38 makes the stage count
+the ``scan_in`` registers. Its port-register step, run alone on r18's
+``5_2_detail_route.odb`` with the routed SPEF (the stage's lines up to
+and with its port-register moves, as a probe, not kept), then counts 1,347 ``clk`` port registers as
+sign-off does, and reports ``u_stepper/step_delta[77]`` (+49.6 ps) and
+``[65]`` (+48.7 ps) as lying "on a gated or unbuffered net, left": their
+leaf nets hang on ``u_stepper/step_clk`` behind the stepper's clock gate.
+So 58fbc38 does not mend this miss. A mend would start those chains at
+ungated registers near the mean, or build the gated branch nearer it. The slew miss lies on the net from
 ``u_out/_5868_`` (BUFx2, LVT) to ``output746``, the output buffer of
 ``m_axis_depth_tdata[24]``: the ECO's extraction of the first routing
 counted 2 slew and 6 capacitance violations, its repair met them with the
@@ -241,8 +249,9 @@ What it settles
 The committed files of 1600632 build the level with the 14 and 2 split
 from an empty folder in one command: the chains are balanced at 1,220 and
 1,207 flops, the shift check passes through all 16, and the only new miss
-that the split brought is the port skew of the chain heads, which the ECO
-stage of 58fbc38 now counts. The slew miss is a second-routing effect that
+that the split brought is the port skew of two chain heads on the
+stepper's gated clock, which the ECO stage of 58fbc38 counts but cannot
+move. The slew miss is a second-routing effect that
 r17 did not meet and r09 did (326.3 ps at ``output738/A`` before its
-ECO). Not settled: neither 58fbc38's ECO change nor a mend for the slew
-pin has run; the size miss stands as listed.
+ECO). Not settled: no mend for either miss has run; the size miss stands
+as listed.

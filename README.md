@@ -26,8 +26,9 @@ single `make signoff CORES=6 SIGNOFF_JOBS=9` from a fresh clone of commit
 sign-off ended SIGNOFF FAIL (25 checks passed): size is open, as listed in `signoff/pending`,
 and two checks fail, electrical on one slew pin and clocks on the port skew
 of two registers. This commit differs from 1600632 in the ECO stage, which
-now counts the registers fed from `scan_in` as port registers (not yet
-run), in the floorplan check, and in documents and run records.
+now counts the registers fed from `scan_in` as port registers (not run
+through a layout, and no mend for r18's two: see Status), in the floorplan
+check, and in documents and run records.
 
 | target | limit | measured (r18) | from |
 |---|---|---|---|
@@ -63,9 +64,13 @@ items:
 - clocks (fail): the new split made `u_stepper/step_delta[77]` the head
   of scan chain 10, and sign-off counts a register fed from `scan_in` as a
   port register. It hangs 51.8 ps after the `clk` mean at SS against
-  50 ps, and one more register is over. The ECO stage moves far port
-  registers to leaf nets near the mean, but did not count these; since
-  58fbc38 it does, and no run has judged that yet.
+  50 ps, and `u_stepper/step_delta[65]` is over too. The ECO stage moves
+  far port registers to leaf nets near the mean, but did not count these.
+  Since 58fbc38 it does; yet both hang on the stepper's gated clock
+  (`u_stepper/step_clk`), where the stage only reports a register, as its
+  port-register step showed when run alone on r18's routed database (a
+  probe, not kept). Not mended: the stitch would have to start those chains
+  at other registers, or the gated branch be built nearer the mean.
 - electrical (fail): the net from `u_out/_5868_` to the output buffer of
   `m_axis_depth_tdata[24]` reads 326.4 ps of slew at SS against 320 ps.
   The ECO repairs slew on the extraction of the first routing, and its
