@@ -11,7 +11,7 @@ INPUTS_cts     = $(FLOW_BUILD)/4_1_tree.odb $(wildcard constraints/*.sdc) $(BACK
 INPUTS_groute  = $(FLOW_BUILD)/4_2_cts.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/global_route.tcl
 INPUTS_droute  = $(FLOW_BUILD)/5_1_global_route.odb $(COMMON) flow/detail_route.tcl
 INPUTS_eco     = $(FLOW_BUILD)/5_2_detail_route.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/extract.tcl flow/eco.tcl
-INPUTS_finish  = $(FLOW_BUILD)/5_3_eco.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/finish.tcl
+INPUTS_finish  = $(FLOW_BUILD)/5_3_eco.odb $(wildcard constraints/*.sdc) $(BACKEND) flow/slew_check.tcl flow/finish.tcl
 
 FINAL_VIEWS := $(addprefix $(FLOW_BUILD)/6_final.,odb def v spef)
 
@@ -44,9 +44,10 @@ $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,eco,$(ROUTE_CORES))
 
-# Fill, final views and GDS
+# Drivers of the last slew misses, then fill, final views and GDS
 $(FLOW_BUILD)/6_final.gds: $(STAMPS)/finish.sha
-	@rm -f $(FINAL_VIEWS)
+	@rm -f $(FINAL_VIEWS) $(FLOW_BUILD)/5_4_slew_swaps.txt
+	$(call openroad_stage,slew_check)
 	$(call openroad_stage,finish)
 
 $(FINAL_VIEWS): $(FLOW_BUILD)/6_final.gds

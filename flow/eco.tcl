@@ -125,12 +125,10 @@ proc iterm_location {iterm} {
 }
 
 # Sign-off counts the first flop of each scan chain as a port register too,
-# since scan_in reaches its SI pin in every mode: in r18 the head of chain
-# 10, u_stepper/step_delta[77], hung 51.8 ps after the clk mean at SS, one
-# of two port registers over the limit, and this stage had not looked at
-# it. That register hangs on the stepper's gated clock, where the stage
-# only reports it (below). scan_en, scan_mode and the resets, which reach
-# every register, are left out.
+# since scan_in reaches its SI pin in every mode, and the scan stitch puts
+# both ends of every chain on ungated flops, which this stage can move.
+# scan_en, scan_mode and the resets, which reach every register, are left
+# out.
 sta::worst_slack_cmd max
 set data_ports {}
 foreach port [all_inputs -no_clocks] {

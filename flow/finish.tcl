@@ -4,6 +4,24 @@ source [file join [file dirname [info script]] timing.tcl]
 
 read_db $build_dir/5_3_eco.odb
 
+# Drivers that slew_check.tcl found under a load pin over its slew limit
+# take the SLVT cell of the same function and size, on the same footprint.
+set channel [open $build_dir/5_4_slew_swaps.txt]
+set swapped 0
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [[ord::get_db_block] findInst $name]
+    set replacement [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $replacement eq "NULL"} {
+        error "finish: cannot swap $name to $master"
+    }
+    $inst swapMaster $replacement
+    incr swapped
+}
+close $channel
+puts "finish: $swapped drivers swapped to SLVT for slew"
+
 # Fill
 # Every gap in the rows gets a filler, so the wells and implants run
 # unbroken for the DRC deck. Fillers carry only the rails, which are

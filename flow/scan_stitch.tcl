@@ -68,13 +68,21 @@ foreach inst [$block getInsts] {
     dict lappend domain_flops [clock_port [$inst findITerm CLK]] $inst
 }
 
-# The clock gate behind a clock pin, or none for an ungated flop.
+# The clock gate behind a clock pin, or none for an ungated flop. Each
+# net's answer is kept, since the ungated clock net has thousands of pins.
+set ::gate_of_net [dict create]
 proc clock_gate_of {iterm} {
-    set driver [driver_of [$iterm getNet]]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        return [[$driver getInst] getName]
+    set net [$iterm getNet]
+    set name [$net getName]
+    if {![dict exists $::gate_of_net $name]} {
+        set gate ""
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [[$driver getInst] getName]
+        }
+        dict set ::gate_of_net $name $gate
     }
-    return ""
+    return [dict get $::gate_of_net $name]
 }
 
 # Chain order
@@ -164,6 +172,103 @@ foreach {clock chains} $scan_chains {
 }
 if {[dict size $domain_flops]} {
     error "scan flops on clocks with no chains: [dict keys $domain_flops]"
+}
+
+# Chain ends on ungated flops
+# The first flop of a chain takes scan_in and the last drives scan_out, so
+# sign-off counts both as port registers and holds their clock arrivals
+# within 50 ps of the clock's mean at each corner (100 ps on axil_clk). The
+# tree builder balances gated branches only coarsely against the rest, and
+# the ECO moves only ungated port registers to other leaf nets. Each end
+# therefore takes the ungated flop of its own chain nearest its port. Where
+# a chain has none to spare, it takes the nearest one of another chain of
+# the same clock that keeps two besides, and gives that chain its gated end
+# in exchange, so that no chain changes length.
+proc is_gated {flop} {
+    return [expr {[clock_gate_of [$flop findITerm CLK]] ne ""}]
+}
+
+proc ungated_count {piece} {
+    set count 0
+    foreach flop $piece {
+        if {![is_gated $flop]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set exchanged 0
+set moved_ends 0
+foreach {clock chains} $scan_chains {
+    foreach chain $chains {
+        foreach end {first last} {
+            set piece [lindex [dict get $chain_flops $chain] 1]
+            set position [expr {$end eq "first" ? 0 : [llength $piece] - 1}]
+            set other_end [expr {$end eq "first" ? [llength $piece] - 1 : 0}]
+            if {![is_gated [lindex $piece $position]]} continue
+            set port_name [expr {$end eq "first" ? "scan_in" : "scan_out"}]
+            set port [pin_centre [$block findBTerm "$port_name\[$chain\]"]]
+
+            # The nearest ungated flop of the same chain, other than its
+            # other end
+            set best ""
+            set best_distance 1e18
+            for {set index 0} {$index < [llength $piece]} {incr index} {
+                set flop [lindex $piece $index]
+                if {$index == $other_end || [is_gated $flop]} continue
+                set length [distance $port [centre_of $flop]]
+                if {$length < $best_distance} {
+                    set best $index
+                    set best_distance $length
+                }
+            }
+            if {$best ne ""} {
+                set flop [lindex $piece $best]
+                set piece [lreplace $piece $best $best]
+                set piece [expr {$end eq "first" ? [linsert $piece 0 $flop] : [linsert $piece end $flop]}]
+                dict set chain_flops $chain [list $clock $piece]
+                incr moved_ends
+                continue
+            }
+
+            # The nearest ungated flop inside another chain of the clock
+            # that has three or more, ends excluded
+            set donor ""
+            foreach candidate $chains {
+                if {$candidate == $chain} continue
+                set other [lindex [dict get $chain_flops $candidate] 1]
+                if {[ungated_count $other] < 3} continue
+                for {set index 1} {$index < [llength $other] - 1} {incr index} {
+                    set flop [lindex $other $index]
+                    if {[is_gated $flop]} continue
+                    set length [distance $port [centre_of $flop]]
+                    if {$length < $best_distance} {
+                        set donor [list $candidate $index]
+                        set best_distance $length
+                    }
+                }
+            }
+            if {$donor eq ""} {
+                error "scan chain $chain: no ungated flop of $clock left for its $end flop"
+            }
+            lassign $donor candidate index
+            set other [lindex [dict get $chain_flops $candidate] 1]
+            set flop [lindex $other $index]
+            set other [lreplace $other $index $index [lindex $piece $position]]
+            set piece [lreplace $piece $position $position $flop]
+            dict set chain_flops $candidate [list $clock $other]
+            dict set chain_flops $chain [list $clock $piece]
+            incr exchanged
+        }
+    }
+}
+puts "scan: $moved_ends chain ends moved to an ungated flop of their chain, $exchanged taken from another chain"
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+    set piece [lindex [dict get $chain_flops $chain] 1]
+    if {[is_gated [lindex $piece 0]] || [is_gated [lindex $piece end]]} {
+        error "scan chain $chain still begins or ends on a gated flop"
+    }
 }
 
 # Stitching
