@@ -42,7 +42,7 @@ R11    The feature band of 20 um lacks M6 tracks         medium    South band of
 R12    The cell budget leaves out hold repair and scan   medium    Cells counted by class at each run; macro clock       ``runs/`` cell counts at synthesis and placement
                                                                    arrival chosen to limit hold buffers                  (r01, r02), after the tree and after routing
                                                                                                                          (r04, r05)
-R13    13 core and 3 AXI4-Lite chains cannot balance     low       The split follows the scan flop counts of each        14 chains of 1,220 and 2 of 1,207 (r18); the
+R13    13 core and 3 AXI4-Lite chains cannot balance     low       The split follows the scan flop counts of each        14 chains of 1,220 and 2 of 1,207 (r20); the
                                                                    clock so that the longest chain is shortest: 14       floorplan check's ``scan_chains`` item against
                                                                    core and 2 AXI4-Lite chains                           the best split (``tests/cases/scan_split_bad``);
                                                                                                                          ``scripts/scan_shift_check.sh`` shifts through

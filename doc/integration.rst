@@ -10,17 +10,15 @@ and the scan ports are on the south edge. The behaviour at the ports is
 specified in the interface document, and the reasons for the floorplan are
 in the specification, section Floorplan.
 
-The block is not signed off. Its run of record is r18, a single
-``make signoff`` from a fresh clone of commit 1600632 into an empty build
-folder (``runs/r18_scan_split.rst``), whose sign-off ended SIGNOFF FAIL with 25 checks passed: the
-size item is open, because the level synthesizes to 124,460 cells as the
-size check counts them against the 75,000 that the planned 50,000 placed
-cells allow (specification, section Floorplan), and two checks fail, the
-port skew of two ``clk`` port registers (51.8 ps against 50 ps at SS, see
-Clocks) and the slew at one output buffer's input (326.4 ps against
-320 ps, see Sign-off). The database handed over is r18's final database,
-and the views to hand over are those written from it, with these misses.
-Every figure below is r18's unless another run is named with it. Against
+The block is not signed off, because its size is open. Its run of record
+is r20, a single ``make signoff`` from a fresh clone of commit 0752f1f into
+an empty build folder (``runs/r20_chain_ends.rst``), whose sign-off ended
+SIGNOFF OPEN with 27 checks passed and none failing: the size item is open,
+because the level synthesizes to 124,460 cells as the size check counts
+them against the 75,000 that the planned 50,000 placed cells allow
+(specification, section Floorplan). The database handed over is r20's
+final database, and the views to hand over are those written from it.
+Every figure below is r20's unless another run is named with it. Against
 release 1.2 (run r17) the scan chains are split 14 and 2 (see Scan), and
 the two ``scan_in`` bits 12 and 13 move from ``s_axil_aclk`` to ``clk``. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
@@ -37,7 +35,7 @@ die            314.28 x 241.92 um (76,030.6 um2), origin at the south-west
 core           312.12 x 239.76 um, 1.08 um inside the die on each side
 aspect ratio   1.3:1, wider east-west
 macros         ten, 18,380 um2
-utilization    46.94% at the start, 52.32% in the final database
+utilization    46.94% at the start, 52.30% in the final database
                with the tree, repair and ECO cells
 =============  ===========================================================
 
@@ -154,12 +152,12 @@ power is left out.
 ======  =================================  ======
 mode    power                              run
 ======  =================================  ======
-func    146.1 mW (estimate, workload)      r18
-shift   24.1 mW (estimate, vectorless)     r18
+func    146.1 mW (estimate, workload)      r20
+shift   24.1 mW (estimate, vectorless)     r20
 ======  =================================  ======
 
 Of the 146.1 mW the SRAMs take 87.3 mW (estimate), the clock tree
-13.6 mW, the registers 13.9 mW and the combinational cells 31.3 mW, leakage,
+13.7 mW, the registers 13.9 mW and the combinational cells 31.3 mW, leakage,
 1.8 mW, included (sign-off's figures).
 
 Sign-off measures the workload in the functional mode only. The shift
@@ -169,7 +167,7 @@ the same final database at TT: both clocks at 100 MHz, ``scan_en`` and
 the cycles, as random scan data makes them, carried through the logic by
 the timer. Of the 24.1 mW the registers take 4.3 mW, the clock tree
 2.2 mW, the combinational cells 13.3 mW and the SRAMs 4.3 mW by their
-Liberty views; leakage is 1.7 mW (``runs/r18_shift_power.txt``). The fixed
+Liberty views; leakage is 1.7 mW (``runs/r20_shift_power.txt``). The fixed
 SRAM powers below, which sign-off adds in the functional mode, are not
 included; scaled from the functional clock to 100 MHz they would add at
 most 5.5 mW.
@@ -193,8 +191,8 @@ meets the specification's limit of 3% per rail:
 ====  ================================  ================  ======
 rail  drop                              worst place (um)  run
 ====  ================================  ================  ======
-VDD   1.93%, 13.5 mV (estimate)         (45.3, 92.6)      r18
-VSS   2.19%, 15.4 mV (estimate)         (119.8, 214.4)    r18
+VDD   1.92%, 13.4 mV (estimate)         (45.3, 92.6)      r20
+VSS   2.20%, 15.4 mV (estimate)         (119.8, 214.4)    r20
 ====  ================================  ================  ======
 
 The worst VDD point is a clock buffer of bank 0 at the edge of the west
@@ -227,34 +225,32 @@ because the port budgets count from them.
 clock            SS        FF        port registers from the mean,
                                      SS (limit)
 ===============  ========  ========  =============================
-``clk``          452.4 ps  275.0 ps  51.8 ps (50 ps), missed
-``s_axil_aclk``  518.0 ps  313.1 ps  9.3 ps (100 ps)
+``clk``          449.3 ps  273.1 ps  28.5 ps (50 ps)
+``s_axil_aclk``  516.0 ps  311.4 ps  12.2 ps (100 ps)
 ===============  ========  ========  =============================
 
-The means are those of the project's clock report on r18's final database
-(``scripts/clock_report.tcl``, ``runs/r18_clock_report.txt``), and sign-off
-read the same; the port-register figures are those of r18's sign-off. On
-``clk`` two of its 1,347 port registers lie over the limit at SS, the worst
-``u_stepper/step_delta[77]``, the head of scan chain 10, at 504.2 ps
-against the mean of 452.4 ps, and ``u_stepper/step_delta[65]``, the head
-of chain 9, is the other. Both hang on the stepper's gated clock, which
-the flow's ECO stage does not move to other leaf nets. The two means lie 65.6 ps apart at SS and 38.1 ps apart
+The means are those of the project's clock report on r20's final database
+(``scripts/clock_report.tcl``, ``runs/r20_clock_report.txt``), and sign-off
+read the same; the port-register figures are those of r20's sign-off. On
+``clk`` the worst of its 1,347 port registers is ``u_sweep/update_follows[1]``,
+the head of scan chain 3, at 477.8 ps against the mean of 449.3 ps at SS.
+The two means lie 66.7 ps apart at SS and 38.3 ps apart
 at FF. The paths between the clocks are timed with both
 trees as built, so this offset is inside the block's own slack, and the
-SoC keeps the two pins' edges aligned as above. At TT the means are 339.2
-and 387.1 ps. The clock report gives the spread behind the means:
+SoC keeps the two pins' edges aligned as above. At TT the means are 336.9
+and 385.3 ps. The clock report gives the spread behind the means:
 
 ===============  ======  ==================  ======  ==========
 clock            corner  registers (ps)      skew    worst slew
 ===============  ======  ==================  ======  ==========
-``clk``          SS      417.8 to 523.3      105.6   51.2
-``clk``          FF      254.7 to 315.6      60.8    44.4
-``s_axil_aclk``  SS      511.0 to 527.2      16.2    32.4
-``s_axil_aclk``  FF      308.3 to 318.5      10.2    24.7
+``clk``          SS      414.5 to 521.8      107.4   50.1
+``clk``          FF      253.9 to 314.2      60.3    42.9
+``s_axil_aclk``  SS      509.4 to 528.2      18.7    33.3
+``s_axil_aclk``  FF      306.7 to 319.2      12.5    25.2
 ===============  ======  ==================  ======  ==========
 
-The SRAM clock pins arrive 56 to 106 ps ahead of the ``clk`` mean at SS,
-which keeps the macros' input hold. The clock slew at TT is 45.8 ps at
+The SRAM clock pins arrive 52 to 105 ps ahead of the ``clk`` mean at SS,
+which keeps the macros' input hold. The clock slew at TT is 44.5 ps at
 most at the registers, against 60 ps.
 
 Resets
@@ -309,7 +305,7 @@ in each cycle. In a cycle in which ``feat_out_valid`` is high,
 ``feat_out_data`` and ``feat_out_sideband`` equal the input of two cycles
 earlier, and between valid beats they hold their last value. The testbench
 measured a latency of 2 on each word, on the RTL and on the final netlist
-(r18 sign-off).
+(r20 sign-off).
 
 No reset reaches the pass-through, so the bus keeps running through a reset
 of either domain. Since nothing in it is reset, ``feat_out_valid`` is defined
@@ -324,7 +320,7 @@ Scan
 ----
 
 The block has 16 scan chains, stitched by location after placement. The
-figures here were read from the scan report of r18
+figures here were read from the scan report of r20
 (``reports/scan_chains.txt``). The first two flops of each reset
 synchronizer are left out, and all other registers are on the chains,
 19,494 scan flops in all.
@@ -340,6 +336,15 @@ The ``clk`` chains hold 17,080 flops and the ``s_axil_aclk`` chains 2,414.
 Every pattern shifts 1,220 cycles, as many as the longest chain has flops;
 no other split of the 16 chains between the clocks gives a shorter one.
 
+The first and last flop of every chain are ungated. ``scan_in`` and
+``scan_out`` make them port registers, whose clock arrivals sign-off holds
+within 50 ps of their clock's mean (100 ps on ``s_axil_aclk``, see Clocks),
+and the flow's ECO stage moves only ungated port registers to leaf nets
+nearer the mean. For each end the stitch takes the ungated flop of the
+chain nearest its port, or, where the chain has none to spare, exchanges
+one with another chain of the same clock, so that no chain changes length:
+in r20, 4 ends came from their own chain and 24 by exchange.
+
 ``scan_en`` selects shift and is held high for the whole shift. It is also
 the test enable of each clock gate. ``scan_mode`` is a static test mode,
 held high through test, which bypasses the reset synchronizers. Both are
@@ -348,17 +353,17 @@ pins, with the edges aligned as in functional use. Capture runs at
 functional speed, which the functional mode covers. In shift mode each port
 has 30% of the 10 ns period, 3 ns, outside the block.
 
-The pass-through registers are on the core chains (chain 0 of r18 starts at
-``u_feature/stage1_data[0]``), so while ``scan_en`` is high ``feat_out``
+The pass-through registers are on the core chains (chain 0 of r20 starts at
+``u_feature/stage1_valid``), so while ``scan_en`` is high ``feat_out``
 carries shift data, not the feature bus.
 
 The shift check simulates a pattern through each of the 16 chains of the
-final netlist of r18, and it passes. It runs without delays, so it proves
+final netlist of r20, and it passes. It runs without delays, so it proves
 the chain order and polarity, and shift timing is left to the shift mode's
-static timing. In r18 that mode has +6.49 ns of setup slack at SS, and
-its worst hold at FF is +5.9 ps in sign-off and +6.8 ps in the project's
+static timing. In r20 that mode has +6.49 ns of setup slack at SS, and
+its worst hold at FF is +4.4 ps in sign-off and +6.3 ps in the project's
 hold report, which reads ``constraints/shift.sdc`` alone
-(``runs/r18_hold_margin.txt``).
+(``runs/r20_hold_margin.txt``).
 
 Port timing
 -----------
@@ -390,25 +395,24 @@ The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDC gives each delay against the register clock pin
 nearest the mean arrival at each corner, using ``at_mean_arrival`` from the
 sign-off tool. As an example at SS, a ``clk`` edge at the pin reaches the
-registers 452.4 ps later. A pixel input may then reach its pin up to
+registers 449.3 ps later. A pixel input may then reach its pin up to
 450 ps after that, at 902.4 ps, and a depth output must be at its pin by
-1,000 + 452.4 - 400 = 1,052.4 ps, less the 30 ps setup uncertainty. The SoC's
+1,000 + 449.3 - 400 = 1,049.3 ps, less the 30 ps setup uncertainty. The SoC's
 registers at the other end of each port are clocked at the same insertion
 delay, so the two shares add up to one cycle.
 
-The whole sign-off run of r18 and the project's hold report on its final
+The whole sign-off run of r20 and the project's hold report on its final
 database give, with the mode's derating, uncertainty and drivers:
 
 ===========================  ==============================================
-at the ports                 r18
+at the ports                 r20
 ===========================  ==============================================
-register to output, setup    +66.1 ps at SS, at ``m_axis_depth_tvalid``
+register to output, setup    +83.6 ps at SS, at ``m_axis_depth_tvalid``
                              (sign-off)
-register to output, hold     +43.8 ps at FF, at ``feat_out_data[98]``
+register to output, hold     +43.1 ps at FF, at ``feat_out_data[161]``
                              (sign-off)
-input to register, hold      +29.0 ps at FF, from ``s_axil_awaddr[6]`` to
-                             ``u_regs/write_address[6]``; none below 30 ps
-                             at TT (``scripts/hold_margin.tcl``)
+input to register, hold      none below 30 ps at FF or TT
+                             (``scripts/hold_margin.tcl``)
 ===========================  ==============================================
 
 The port timing report (``make port-timing``) sets one port of each
@@ -417,25 +421,28 @@ interface against its budget, with the same derating:
 =========================  ==============  ==============
 port                       setup, SS (ps)  hold, FF (ps)
 =========================  ==============  ==============
-``s_axis_pix_tdata[0]``    +233.9          +34.1
-``s_axis_pix_tready``      +205.1          +46.9
-``m_axis_depth_tready``    +90.9           +50.5
-``m_axis_depth_tdata[0]``  +289.2          +127.4
-``s_axil_wdata[0]``        +775.8          +36.9
-``s_axil_rdata[0]``        +888.4          +72.0
-``feat_in_data[0]``        +128.5          +36.0
-``feat_out_data[0]``       +302.5          +46.3
+``s_axis_pix_tdata[0]``    +232.5          +36.3
+``s_axis_pix_tready``      +209.9          +46.2
+``m_axis_depth_tready``    +89.9           +53.6
+``m_axis_depth_tdata[0]``  +308.4          +117.5
+``s_axil_wdata[0]``        +775.5          +37.7
+``s_axil_rdata[0]``        +876.8          +78.6
+``feat_in_data[0]``        +129.9          +34.4
+``feat_out_data[0]``       +305.0          +45.0
 =========================  ==============  ==============
 
 The ECO stage repairs hold to 8 ps inside the block and to 30 ps at ends
 fed from input ports, judged on the extracted routes, so that the block
 keeps a margin for flat timing of the SoC, which with other parasitics or
-clock paths may read its hold a few picoseconds worse. On r18's final
-database no functional end lies below 5 ps at FF (worst +5.9 ps, 93 below
-8 ps), none below 10 ps at TT or SS, the shift mode's worst is +6.8 ps at
-FF, and the ends fed from input ports keep at least +29.0 ps at FF
-(``scripts/hold_margin.tcl``, one corner a session,
-``runs/r18_hold_margin.txt``). The SoC must not let an input change before
+clock paths may read its hold a few picoseconds worse. On r20's final
+database one functional end lies below 5 ps at FF, at +4.4 ps
+(``u_cache/bank0_word[116]`` to ``u_fetch/line_bottom[116]``; 121 below
+8 ps), which the ECO had repaired to 8 ps before its second routing took
+it back, so at that end the margin is smaller than the 4 to 6 ps that
+flat timing may take. None lies below 10 ps at TT or SS, the shift mode's
+worst is +6.3 ps at FF, and no end fed from an input port lies below
+30 ps at FF or TT (``scripts/hold_margin.tcl``, one corner a session,
+``runs/r20_hold_margin.txt``). The SoC must not let an input change before
 the clock edge at the block's mean arrival.
 
 Views
@@ -514,32 +521,28 @@ Note the following when using them:
   from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The SPEF and the netlist are those that sign-off judged in r18, and the
-  manifest names the run and the commit. r18's manifest, with the size and
-  SHA-256 of each file, is kept in ``runs/r18_views_manifest.txt``, so
-  that views rebuilt from commit 1600632 can be compared with it. The
+- The SPEF and the netlist are those that sign-off judged in r20, and the
+  manifest names the run and the commit. r20's manifest, with the size and
+  SHA-256 of each file, is kept in ``runs/r20_views_manifest.txt``, so
+  that views rebuilt from commit 0752f1f can be compared with it. The
   netlist, the SPEF and the GDS carry the build folder's path in some net
   names, which Yosys takes from the sources, so their hashes repeat only in
-  a clone at the same path (``/work/r18src``); the LEF, the three Liberty
+  a clone at the same path (``/work/r20src``); the LEF, the three Liberty
   models and both SDCs depend on no path (``runs/r11_fresh_clone.rst``).
 
 Sign-off
 --------
 
-The whole sign-off run of r18 (``signoff run --record``) ended SIGNOFF FAIL with 25 checks passed
-(``runs/r18_scan_split.rst``): size open, as listed in ``signoff/pending``;
-clocks failing on the port skew of two ``clk`` port registers (see
-Clocks); and electrical failing on one pin, ``output746/A``, the input of
-the output buffer of ``m_axis_depth_tdata[24]``, at 326.4 ps of slew at SS
-in both modes against 320 ps. That net, from ``u_out/_5868_``, was
-lengthened by the ECO stage's second routing after its slew repair. Every
-other check passed. No run with ``--release`` was made, since the open
+The whole sign-off run of r20 (``signoff run --record``) ended SIGNOFF OPEN
+with 27 checks passed (``runs/r20_chain_ends.rst``): size open, as listed in
+``signoff/pending``, and no check failing. No run with ``--release`` was
+made, since the open
 size item fails under it. Releases 1.0 (run r10), 1.1 (run r14) and 1.2
 (run r17) had passed both against limits that planned 100,000 cells.
 These checks have limits of their own:
 
 - The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's
-  sample, and found nothing. 53,971 markers lie in 14 rules that the kit's
+  sample, and found nothing. 55,027 markers lie in 14 rules that the kit's
   own blocks break too, which the tool does not judge.
 - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins, and extracted no devices. The SRAMs are black boxes by their

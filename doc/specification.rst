@@ -219,7 +219,10 @@ functional speed and is covered by ``func``. Scan has 16 chains, stitched by
 location: 14 on ``clk`` and 2 on ``axil_clk``, each clock's chains within one
 flop of each other. Every pattern shifts as many cycles as the longest chain
 has flops, so the split between the clocks is the one, for the scan flop
-counts of each, whose longest chain is shortest.
+counts of each, whose longest chain is shortest. Each chain begins and
+ends on an ungated flop, because ``scan_in`` and ``scan_out`` make those
+port registers, whose clock arrivals must lie near the clock's mean, and
+a gated branch of the tree is balanced only coarsely against the rest.
 
 Tile framing
 ------------
@@ -389,7 +392,7 @@ The RTL is frozen at the sources of commit a58516c, which synthesize to
 at about 50,000 placed cells, which the sign-off size check reads as at most
 75,000 synthesized cells. The level misses that plan: with ``LANES`` = 8 it
 synthesizes to 132,284 cells besides the ten macros, 124,460 with buffers
-and ties set aside as the size check counts them, and run r18 placed 150,845 cells, taps and
+and ties set aside as the size check counts them, and run r20 placed 150,675 cells, taps and
 fill left out. The plane stepper with its divider (about 39,400 cells) and
 the fetch network with its eight lanes and sequencer (about 39,700) each
 come near the whole plan. The miss stands open in ``signoff/pending``, so
