@@ -67,7 +67,8 @@
       "+test=flat +case=flat",
       "+test=planes256 +case=planes256",
       "+test=axil +case=short",
-      "+test=framing +case=short"
+      "+test=framing +case=short",
+      "+test=frame_clear +case=short"
     ]
   },
   "spec": "doc/specification.rst",

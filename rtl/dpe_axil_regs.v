@@ -125,7 +125,7 @@ module dpe_axil_regs #(
             commit_flag <= 1'b1;
     end
 
-    // frame error clear
+    // Frame error clear, high for one s_axil_aclk cycle from the edge where the W1C takes effect
     always @(posedge s_axil_aclk) begin
         if (!axil_rst_n)
             error_clear <= 1'b0;

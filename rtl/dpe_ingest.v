@@ -130,13 +130,28 @@ module dpe_ingest (
         end
     end
 
-    // frame error, a new error wins over a clear
+    // Frame error, a new error wins over a clear. The clear is a register on s_axil_aclk, high for two clk cycles
+    // from the edge where the W1C takes effect. It acts once, on the first clk edge that samples it, and spares a
+    // bit set on the edge before, the W1C's own edge.
+    reg clear_seen;
+    reg error_before;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            clear_seen   <= 1'b0;
+            error_before <= 1'b0;
+        end else begin
+            clear_seen   <= frame_error_clear;
+            error_before <= framing_error;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n)
             frame_error <= 1'b0;
         else if (framing_error)
             frame_error <= 1'b1;
-        else if (frame_error_clear)
+        else if (frame_error_clear && !clear_seen && !error_before)
             frame_error <= 1'b0;
     end
 

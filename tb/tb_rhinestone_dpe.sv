@@ -296,6 +296,8 @@ module tb_rhinestone_dpe;
   bit source_noise = 1'b1;
   bit source_fire = 1'b0;
   int source_items_done = 0;
+  int source_hold_at = -1;
+  longint source_last_cycle = -1;
 
   function automatic int send_length(int mode, int argument);
     case (mode)
@@ -349,7 +351,8 @@ module tb_rhinestone_dpe;
         s_axis_pix_tdata = random_128();
         s_axis_pix_tlast = next_random() % 2 == 0;
       end
-      if (source_tiles.size() > 0 && (source_gap_pct == 0 || random_below(100) >= source_gap_pct)) begin
+      if (source_tiles.size() > 0 && source_beat != source_hold_at
+          && (source_gap_pct == 0 || random_below(100) >= source_gap_pct)) begin
         mode = source_modes[0];
         argument = source_args[0];
         s_axis_pix_tdata = tile_data[source_tiles[0] * TILE_BEATS + source_beat];
@@ -363,6 +366,7 @@ module tb_rhinestone_dpe;
       end
     end
     source_fire = s_axis_pix_tvalid && s_axis_pix_tready;
+    if (source_fire && s_axis_pix_tlast) source_last_cycle = cycle + 1;
   endfunction
 
   // Depth receiver
@@ -565,6 +569,14 @@ module tb_rhinestone_dpe;
   longint write_accept_edge = 0;
   longint write_response_edge = 0;
   longint read_accept_edge = 0;
+  longint bvalid_rise_cycle = -1;
+  logic bvalid_before = 1'b0;
+
+  // clk edge that raised BVALID
+  always @(negedge clk) begin
+    if (s_axil_bvalid === 1'b1 && bvalid_before !== 1'b1) bvalid_rise_cycle = cycle;
+    bvalid_before = s_axil_bvalid;
+  end
 
   function automatic void axil_response_checks();
     if (!axil_reset_seen || !axil_level || axil_reset_edges < 4) return;
@@ -1335,6 +1347,70 @@ module tb_rhinestone_dpe;
     check_idle_status("after the good tiles");
   endtask
 
+  // A W1C of FRAME_ERROR takes effect on the edge that raises BVALID. An early tlast is taken on each clk edge
+  // from four before that edge to four after it, and the error must stay set whenever the beat was taken on the
+  // edge before it or later, since the ingest handles such a beat on the W1C's edge at the earliest.
+  task automatic run_frame_clear();
+    logic [31:0] status;
+    longint start_cycle;
+    longint latency;
+    longint target;
+    longint offset;
+    bit covered [9];
+    watchdog_cycles = 40000;
+    power_up();
+
+    // W1C latency from the write's start to BVALID, with nothing to clear
+    axil_align();
+    start_cycle = cycle;
+    axil_write(ADDR_STATUS, 32'h0000_0004, 4'hF);
+    latency = bvalid_rise_cycle - start_cycle;
+    check_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS before the early tlast tiles");
+
+    for (int step = -4; step <= 4; step++) begin
+      // The beats ahead of the tlast beat go in first, and the ingest drains them.
+      source_hold_at = 300;
+      source_send(0, SEND_EARLY_LAST, 300);
+      while (source_beat != 300) @(negedge clk);
+      wait_cycles(40);
+
+      // The tlast beat is released a quarter cycle after the edge ahead of its target, before the source presents it.
+      axil_align();
+      start_cycle = cycle;
+      target = start_cycle + 8 + latency + step;
+      fork
+        begin
+          axil_steps(4);
+          axil_write(ADDR_STATUS, 32'h0000_0004, 4'hF);
+        end
+        begin
+          do begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+          end while (cycle < target - 1);
+          source_hold_at = -1;
+        end
+      join
+      wait_source_idle();
+      wait_cycles(30);
+      read_status(status);
+
+      offset = source_last_cycle - bvalid_rise_cycle;
+      if (offset >= -4 && offset <= 4) covered[offset + 4] = 1'b1;
+      note($sformatf("early tlast taken %0d edges from the W1C's BVALID edge, STATUS 0x%08h", offset, status));
+      if (offset >= -1 && !status[STATUS_FRAME_ERROR])
+        fail($sformatf("early tlast taken %0d edges from the W1C's BVALID edge: STATUS 0x%08h, expected FRAME_ERROR set",
+                       offset, status));
+      if (status[STATUS_FRAME_ERROR]) begin
+        axil_write(ADDR_STATUS, 32'h0000_0004, 4'hF);
+        check_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS after the next W1C");
+      end
+    end
+
+    for (int index = 0; index < 9; index++)
+      if (!covered[index]) fail($sformatf("no early tlast was taken %0d edges from the W1C's BVALID edge", index - 4));
+  endtask
+
   // Test selection
   initial begin
     bit loaded;
@@ -1347,7 +1423,7 @@ module tb_rhinestone_dpe;
     if (case_name == "") begin
       case (test_name)
         "core_reset": case_name = "resets";
-        "axil_reset", "backpressure", "axil", "framing": case_name = "short";
+        "axil_reset", "backpressure", "axil", "framing", "frame_clear": case_name = "short";
         "feature": case_name = "";
         default: case_name = test_name;
       endcase
@@ -1365,6 +1441,7 @@ module tb_rhinestone_dpe;
         "deadview", "flat", "planes256": run_tiles(0, READY_ALWAYS, 1);
         "axil": run_axil();
         "framing": run_framing();
+        "frame_clear": run_frame_clear();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
     end

@@ -144,7 +144,7 @@ empty HOME took 830 s beside r20's first stages (aim 20 minutes, limit
 |---|---|
 | `rtl/` | Verilog, one module per file; `rhinestone_dpe.v` is the top |
 | `models/` | behavioural models of the four SRAM macro types |
-| `tb/` | the top-level bench (eleven runs) |
+| `tb/` | the top-level bench (twelve runs) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | bench cases, unit benches, bad inputs of the own checks |
 | `constraints/` | SDC: `func.sdc` and `shift.sdc` for the modes, `flow.sdc` for the flow |
