@@ -5,8 +5,8 @@ The plan was reviewed before design work by reading the requirements and the
 plan, working concrete cases through it and recomputing its budgets. A second
 reading of the plan added five cases (R14 to R18). Every finding below was
 fixed in the plan or the specification. The last column names the test or run
-that covers it. All bench runs named there pass (``signoff`` bench, 15 of 15
-items), and every sign-off check named here passed in the whole sign-off
+that covers it. All bench runs named there pass (``signoff`` bench, 16 of 16
+items in r21), and every sign-off check named here passed in the whole sign-off
 run of r10. The one part of a fix marked open (R21) was not made.
 
 =====  ================================================  ========  ====================================================  ==================================================
@@ -42,11 +42,11 @@ R11    The feature band of 20 um lacks M6 tracks         medium    South band of
 R12    The cell budget leaves out hold repair and scan   medium    Cells counted by class at each run; macro clock       ``runs/`` cell counts at synthesis and placement
                                                                    arrival chosen to limit hold buffers                  (r01, r02), after the tree and after routing
                                                                                                                          (r04, r05)
-R13    13 core and 3 AXI4-Lite chains cannot balance     low       The split follows the scan flop counts of each        14 chains of 1,220 and 2 of 1,207 (r20); the
-                                                                   clock so that the longest chain is shortest: 14       floorplan check's ``scan_chains`` item against
+R13    13 core and 3 AXI4-Lite chains cannot balance     low       The split follows the scan flop counts of each        14 chains of 1,220 or 1,221 and 2 of 1,207 (r21);
+                                                                   clock so that the longest chain is shortest: 14       the floorplan check's ``scan_chains`` item against
                                                                    core and 2 AXI4-Lite chains                           the best split (``tests/cases/scan_split_bad``);
-                                                                                                                         ``scripts/scan_shift_check.sh`` shifts through
-                                                                                                                         all 16
+                                                                                                                         ``scripts/scan_shift_check.sh`` shifts through all
+                                                                                                                         16
 R14    After a core reset, each tile runs with the       high      A core reset clears the commit flag and releases a    bench ``core_reset`` (tiles with different
        previous tile's parameters (flag survives the               held write; no tile starts until a new commit         parameters; flag read after reset)
        reset)

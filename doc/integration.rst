@@ -11,14 +11,14 @@ specified in the interface document, and the reasons for the floorplan are
 in the specification, section Floorplan.
 
 The block is not signed off, because its size is open. Its run of record
-is r20, a single ``make signoff`` from a fresh clone of commit 0752f1f into
-an empty build folder (``runs/r20_chain_ends.rst``), whose sign-off ended
+is r21, a single ``make signoff`` from a fresh clone of commit 2133b1d into
+an empty build folder (``runs/r21_frame_clear.rst``), whose sign-off ended
 SIGNOFF OPEN with 27 checks passed and none failing: the size item is open,
-because the level synthesizes to 124,460 cells as the size check counts
+because the level synthesizes to 124,444 cells as the size check counts
 them against the 75,000 that the planned 50,000 placed cells allow
-(specification, section Floorplan). The database handed over is r20's
+(specification, section Floorplan). The database handed over is r21's
 final database, and the views to hand over are those written from it.
-Every figure below is r20's unless another run is named with it. Against
+Every figure below is r21's unless another run is named with it. Against
 release 1.2 (run r17) the scan chains are split 14 and 2 (see Scan), and
 the two ``scan_in`` bits 12 and 13 move from ``s_axil_aclk`` to ``clk``. The kit's SRAMs
 have a typical Liberty view only, which also serves the SS and FF analyses,
@@ -152,12 +152,12 @@ power is left out.
 ======  =================================  ======
 mode    power                              run
 ======  =================================  ======
-func    146.1 mW (estimate, workload)      r20
-shift   24.1 mW (estimate, vectorless)     r20
+func    146.3 mW (estimate, workload)      r21
+shift   24.1 mW (estimate, vectorless)     r21
 ======  =================================  ======
 
-Of the 146.1 mW the SRAMs take 87.3 mW (estimate), the clock tree
-13.7 mW, the registers 13.9 mW and the combinational cells 31.3 mW, leakage,
+Of the 146.3 mW the SRAMs take 87.3 mW (estimate), the clock tree
+13.8 mW, the registers 13.9 mW and the combinational cells 31.3 mW, leakage,
 1.8 mW, included (sign-off's figures).
 
 Sign-off measures the workload in the functional mode only. The shift
@@ -166,8 +166,8 @@ the same final database at TT: both clocks at 100 MHz, ``scan_en`` and
 ``scan_mode`` high, and every register and SRAM output changing in half of
 the cycles, as random scan data makes them, carried through the logic by
 the timer. Of the 24.1 mW the registers take 4.3 mW, the clock tree
-2.2 mW, the combinational cells 13.3 mW and the SRAMs 4.3 mW by their
-Liberty views; leakage is 1.7 mW (``runs/r20_shift_power.txt``). The fixed
+2.3 mW, the combinational cells 13.3 mW and the SRAMs 4.3 mW by their
+Liberty views; leakage is 1.7 mW (``runs/r21_shift_power.txt``). The fixed
 SRAM powers below, which sign-off adds in the functional mode, are not
 included; scaled from the functional clock to 100 MHz they would add at
 most 5.5 mW.
@@ -191,11 +191,11 @@ meets the specification's limit of 3% per rail:
 ====  ================================  ================  ======
 rail  drop                              worst place (um)  run
 ====  ================================  ================  ======
-VDD   1.92%, 13.4 mV (estimate)         (45.3, 92.6)      r20
-VSS   2.20%, 15.4 mV (estimate)         (119.8, 214.4)    r20
+VDD   1.98%, 13.8 mV (estimate)         (45.2, 94.2)      r21
+VSS   1.84%, 12.9 mV (estimate)         (119.5, 214.9)    r21
 ====  ================================  ================  ======
 
-The worst VDD point is a clock buffer of bank 0 at the edge of the west
+The worst VDD point is a clock-tree cell of bank 0 at the edge of the west
 column, and the worst VSS point lies north of the last VSS bump row, where
 the reference buffer and the difference rows draw their current. Because
 the figures start from ideal supplies at the bumps, the drop in the SoC
@@ -225,32 +225,32 @@ because the port budgets count from them.
 clock            SS        FF        port registers from the mean,
                                      SS (limit)
 ===============  ========  ========  =============================
-``clk``          449.3 ps  273.1 ps  28.5 ps (50 ps)
-``s_axil_aclk``  516.0 ps  311.4 ps  12.2 ps (100 ps)
+``clk``          455.5 ps  278.0 ps  37.0 ps (50 ps)
+``s_axil_aclk``  513.5 ps  309.4 ps  13.6 ps (100 ps)
 ===============  ========  ========  =============================
 
-The means are those of the project's clock report on r20's final database
-(``scripts/clock_report.tcl``, ``runs/r20_clock_report.txt``), and sign-off
-read the same; the port-register figures are those of r20's sign-off. On
-``clk`` the worst of its 1,347 port registers is ``u_sweep/update_follows[1]``,
-the head of scan chain 3, at 477.8 ps against the mean of 449.3 ps at SS.
-The two means lie 66.7 ps apart at SS and 38.3 ps apart
+The means are those of the project's clock report on r21's final database
+(``scripts/clock_report.tcl``, ``runs/r21_clock_report.txt``), and sign-off
+read the same; the port-register figures are those of r21's sign-off. On
+``clk`` the worst of its 1,347 port registers is ``u_feature/stage2_valid``,
+the last flop of scan chain 0, at 492.5 ps against the mean of 455.5 ps at SS.
+The two means lie 58.0 ps apart at SS and 31.4 ps apart
 at FF. The paths between the clocks are timed with both
 trees as built, so this offset is inside the block's own slack, and the
-SoC keeps the two pins' edges aligned as above. At TT the means are 336.9
-and 385.3 ps. The clock report gives the spread behind the means:
+SoC keeps the two pins' edges aligned as above. At TT the means are 342.2
+and 383.1 ps. The clock report gives the spread behind the means:
 
 ===============  ======  ==================  ======  ==========
 clock            corner  registers (ps)      skew    worst slew
 ===============  ======  ==================  ======  ==========
-``clk``          SS      414.5 to 521.8      107.4   50.1
-``clk``          FF      253.9 to 314.2      60.3    42.9
-``s_axil_aclk``  SS      509.4 to 528.2      18.7    33.3
-``s_axil_aclk``  FF      306.7 to 319.2      12.5    25.2
+``clk``          SS      430.2 to 538.2      108.0   51.1
+``clk``          FF      259.4 to 319.9      60.5    44.4
+``s_axil_aclk``  SS      507.1 to 527.1      20.0    30.8
+``s_axil_aclk``  FF      305.1 to 317.5      12.4    21.1
 ===============  ======  ==================  ======  ==========
 
-The SRAM clock pins arrive 52 to 105 ps ahead of the ``clk`` mean at SS,
-which keeps the macros' input hold. The clock slew at TT is 44.5 ps at
+The SRAM clock pins arrive 58 to 97 ps ahead of the ``clk`` mean at SS,
+which keeps the macros' input hold. The clock slew at TT is 45.7 ps at
 most at the registers, against 60 ps.
 
 Resets
@@ -305,7 +305,7 @@ in each cycle. In a cycle in which ``feat_out_valid`` is high,
 ``feat_out_data`` and ``feat_out_sideband`` equal the input of two cycles
 earlier, and between valid beats they hold their last value. The testbench
 measured a latency of 2 on each word, on the RTL and on the final netlist
-(r20 sign-off).
+(r21 sign-off).
 
 No reset reaches the pass-through, so the bus keeps running through a reset
 of either domain. Since nothing in it is reset, ``feat_out_valid`` is defined
@@ -320,20 +320,21 @@ Scan
 ----
 
 The block has 16 scan chains, stitched by location after placement. The
-figures here were read from the scan report of r20
+figures here were read from the scan report of r21
 (``reports/scan_chains.txt``). The first two flops of each reset
 synchronizer are left out, and all other registers are on the chains,
-19,494 scan flops in all.
+19,496 scan flops in all.
 
 ============  ===============  =================================  ===============
 chains        clock            ``scan_in`` and ``scan_out`` bits  flops per chain
 ============  ===============  =================================  ===============
-0 to 13       ``clk``          0 to 13                            1,220
+0 and 1       ``clk``          0 and 1                            1,221
+2 to 13       ``clk``          2 to 13                            1,220
 14 and 15     ``s_axil_aclk``  14 and 15                          1,207
 ============  ===============  =================================  ===============
 
-The ``clk`` chains hold 17,080 flops and the ``s_axil_aclk`` chains 2,414.
-Every pattern shifts 1,220 cycles, as many as the longest chain has flops;
+The ``clk`` chains hold 17,082 flops and the ``s_axil_aclk`` chains 2,414.
+Every pattern shifts 1,221 cycles, as many as the longest chain has flops;
 no other split of the 16 chains between the clocks gives a shorter one.
 
 The first and last flop of every chain are ungated. ``scan_in`` and
@@ -343,7 +344,7 @@ and the flow's ECO stage moves only ungated port registers to leaf nets
 nearer the mean. For each end the stitch takes the ungated flop of the
 chain nearest its port, or, where the chain has none to spare, exchanges
 one with another chain of the same clock, so that no chain changes length:
-in r20, 4 ends came from their own chain and 24 by exchange.
+in r21, 4 ends came from their own chain and 24 by exchange.
 
 ``scan_en`` selects shift and is held high for the whole shift. It is also
 the test enable of each clock gate. ``scan_mode`` is a static test mode,
@@ -353,17 +354,17 @@ pins, with the edges aligned as in functional use. Capture runs at
 functional speed, which the functional mode covers. In shift mode each port
 has 30% of the 10 ns period, 3 ns, outside the block.
 
-The pass-through registers are on the core chains (chain 0 of r20 starts at
+The pass-through registers are on the core chains (chain 0 of r21 starts at
 ``u_feature/stage1_valid``), so while ``scan_en`` is high ``feat_out``
 carries shift data, not the feature bus.
 
 The shift check simulates a pattern through each of the 16 chains of the
-final netlist of r20, and it passes. It runs without delays, so it proves
+final netlist of r21, and it passes. It runs without delays, so it proves
 the chain order and polarity, and shift timing is left to the shift mode's
-static timing. In r20 that mode has +6.49 ns of setup slack at SS, and
-its worst hold at FF is +4.4 ps in sign-off and +6.3 ps in the project's
+static timing. In r21 that mode has +6.50 ns of setup slack at SS, and
+its worst hold at FF is +4.8 ps in sign-off and +5.7 ps in the project's
 hold report, which reads ``constraints/shift.sdc`` alone
-(``runs/r20_hold_margin.txt``).
+(``runs/r21_hold_margin.txt``).
 
 Port timing
 -----------
@@ -395,23 +396,24 @@ The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDC gives each delay against the register clock pin
 nearest the mean arrival at each corner, using ``at_mean_arrival`` from the
 sign-off tool. As an example at SS, a ``clk`` edge at the pin reaches the
-registers 449.3 ps later. A pixel input may then reach its pin up to
-450 ps after that, at 902.4 ps, and a depth output must be at its pin by
-1,000 + 449.3 - 400 = 1,049.3 ps, less the 30 ps setup uncertainty. The SoC's
+registers 455.5 ps later. A pixel input may then reach its pin up to
+450 ps after that, at 905.5 ps, and a depth output must be at its pin by
+1,000 + 455.5 - 400 = 1,055.5 ps, less the 30 ps setup uncertainty. The SoC's
 registers at the other end of each port are clocked at the same insertion
 delay, so the two shares add up to one cycle.
 
-The whole sign-off run of r20 and the project's hold report on its final
+The whole sign-off run of r21 and the project's hold report on its final
 database give, with the mode's derating, uncertainty and drivers:
 
 ===========================  ==============================================
-at the ports                 r20
+at the ports                 r21
 ===========================  ==============================================
-register to output, setup    +83.6 ps at SS, at ``m_axis_depth_tvalid``
+register to output, setup    +54.9 ps at SS, at ``m_axis_depth_tvalid``
                              (sign-off)
-register to output, hold     +43.1 ps at FF, at ``feat_out_data[161]``
+register to output, hold     +51.7 ps at FF, at ``feat_out_data[112]``
                              (sign-off)
-input to register, hold      none below 30 ps at FF or TT
+input to register, hold      +22.7 ps at FF (``scan_in[0]``), 259 ends
+                             below 30 ps at FF, none at TT
                              (``scripts/hold_margin.tcl``)
 ===========================  ==============================================
 
@@ -421,28 +423,30 @@ interface against its budget, with the same derating:
 =========================  ==============  ==============
 port                       setup, SS (ps)  hold, FF (ps)
 =========================  ==============  ==============
-``s_axis_pix_tdata[0]``    +232.5          +36.3
-``s_axis_pix_tready``      +209.9          +46.2
-``m_axis_depth_tready``    +89.9           +53.6
-``m_axis_depth_tdata[0]``  +308.4          +117.5
-``s_axil_wdata[0]``        +775.5          +37.7
-``s_axil_rdata[0]``        +876.8          +78.6
-``feat_in_data[0]``        +129.9          +34.4
-``feat_out_data[0]``       +305.0          +45.0
+``s_axis_pix_tdata[0]``    +256.2          +26.4
+``s_axis_pix_tready``      +246.5          +58.3
+``m_axis_depth_tready``    +95.4           +54.0
+``m_axis_depth_tdata[0]``  +312.4          +114.6
+``s_axil_wdata[0]``        +777.3          +37.9
+``s_axil_rdata[0]``        +881.8          +77.1
+``feat_in_data[0]``        +165.6          +25.5
+``feat_out_data[0]``       +284.1          +56.1
 =========================  ==============  ==============
 
 The ECO stage repairs hold to 8 ps inside the block and to 30 ps at ends
 fed from input ports, judged on the extracted routes, so that the block
 keeps a margin for flat timing of the SoC, which with other parasitics or
-clock paths may read its hold a few picoseconds worse. On r20's final
-database one functional end lies below 5 ps at FF, at +4.4 ps
-(``u_cache/bank0_word[116]`` to ``u_fetch/line_bottom[116]``; 121 below
+clock paths may read its hold a few picoseconds worse. On r21's final
+database one functional end lies below 5 ps at FF, at +4.8 ps
+(``u_cache/bank0_word[222]`` to ``u_fetch/line_top[222]``; 91 below
 8 ps), which the ECO had repaired to 8 ps before its second routing took
 it back, so at that end the margin is smaller than the 4 to 6 ps that
-flat timing may take. None lies below 10 ps at TT or SS, the shift mode's
-worst is +6.3 ps at FF, and no end fed from an input port lies below
-30 ps at FF or TT (``scripts/hold_margin.tcl``, one corner a session,
-``runs/r20_hold_margin.txt``). The SoC must not let an input change before
+flat timing may take. One lies below 10 ps at TT (+8.9 ps) and none at
+SS, and the shift mode's worst is +5.7 ps at FF. The second routing also
+took 259 ends fed from input ports below the 30 ps port margin at FF,
+down to +22.7 ps (``scan_in[0]``; most on ``s_axis_pix_tdata`` and
+``feat_in_data``), and none at TT (``scripts/hold_margin.tcl``, one
+corner a session, ``runs/r21_hold_margin.txt``). The SoC must not let an input change before
 the clock edge at the block's mean arrival.
 
 Views
@@ -521,20 +525,20 @@ Note the following when using them:
   from them.
 - The kit has no layout for the ten SRAMs. The GDS holds them as empty
   cells, and sign-off takes them as black boxes by their LEF pins.
-- The SPEF and the netlist are those that sign-off judged in r20, and the
-  manifest names the run and the commit. r20's manifest, with the size and
-  SHA-256 of each file, is kept in ``runs/r20_views_manifest.txt``, so
-  that views rebuilt from commit 0752f1f can be compared with it. The
+- The SPEF and the netlist are those that sign-off judged in r21, and the
+  manifest names the run and the commit. r21's manifest, with the size and
+  SHA-256 of each file, is kept in ``runs/r21_views_manifest.txt``, so
+  that views rebuilt from commit 2133b1d can be compared with it. The
   netlist, the SPEF and the GDS carry the build folder's path in some net
   names, which Yosys takes from the sources, so their hashes repeat only in
-  a clone at the same path (``/work/r20src``); the LEF, the three Liberty
+  a clone at the same path (``/work/r21src``); the LEF, the three Liberty
   models and both SDCs depend on no path (``runs/r11_fresh_clone.rst``).
 
 Sign-off
 --------
 
-The whole sign-off run of r20 (``signoff run --record``) ended SIGNOFF OPEN
-with 27 checks passed (``runs/r20_chain_ends.rst``): size open, as listed in
+The whole sign-off run of r21 (``signoff run --record``) ended SIGNOFF OPEN
+with 27 checks passed (``runs/r21_frame_clear.rst``): size open, as listed in
 ``signoff/pending``, and no check failing. No run with ``--release`` was
 made, since the open
 size item fails under it. Releases 1.0 (run r10), 1.1 (run r14) and 1.2
@@ -542,7 +546,7 @@ size item fails under it. Releases 1.0 (run r10), 1.1 (run r14) and 1.2
 These checks have limits of their own:
 
 - The DRC deck ran on 160 of the die's 800 windows, the sign-off tool's
-  sample, and found nothing. 55,027 markers lie in 14 rules that the kit's
+  sample, and found nothing. 55,569 markers lie in 14 rules that the kit's
   own blocks break too, which the tool does not judge.
 - The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins, and extracted no devices. The SRAMs are black boxes by their

@@ -391,8 +391,8 @@ The RTL is frozen at the sources of commit a58516c, which synthesize to
 131,831 cells and 16,560 um2 of cell area. The requirements plan the block
 at about 50,000 placed cells, which the sign-off size check reads as at most
 75,000 synthesized cells. The level misses that plan: with ``LANES`` = 8 it
-synthesizes to 132,284 cells besides the ten macros, 124,460 with buffers
-and ties set aside as the size check counts them, and run r20 placed 150,675 cells, taps and
+synthesizes to 132,270 cells besides the ten macros, 124,444 with buffers
+and ties set aside as the size check counts them, and run r21 placed 150,367 cells, taps and
 fill left out. The plane stepper with its divider (about 39,400 cells) and
 the fetch network with its eight lanes and sequencer (about 39,700) each
 come near the whole plan. The miss stands open in ``signoff/pending``, so
@@ -403,12 +403,16 @@ would need. It is frozen with the RTL, and ``frozen_die`` in
 ``flow/settings.tcl`` holds it, so the floorplan no longer follows the
 synthesized area. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed in ``runs/runs.rst`` with its run.
-One such change has been made. In r05's sign-off the ready input of the
+Two such changes have been made. In r05's sign-off the ready input of the
 depth stream missed setup by 24.6 ps at SS at the output FIFO's slot clock
 gates, whose enables it fed and whose clock arrives ahead of the slot
 registers'. The gates are now enabled from registered state and
 ``dr_valid`` alone, and the ready input selects the registers' data (commit
-80c95d3, 132,294 cells).
+80c95d3, 132,294 cells). A write of 1 to ``FRAME_ERROR`` could lose a
+framing error handled on the write's own edge, because the ingest sampled
+the two-cycle clear on two ``clk`` edges (bench run ``frame_clear``). The
+ingest now clears on the first of them only, and spares a bit set on the
+edge before (commit 2133b1d, two flops, run r21).
 
 The macros are placed from the data flow. Every macro's pins lie along its
 left edge on M4, so a macro is placed R0 (pins west) or MY (pins east) and

@@ -83,14 +83,20 @@ r20   0752f1f   one make signoff from a fresh   GDS,       +68.0     0         +
                 end on ungated flops, slew      OPEN       off)      off)      off)
                 swaps listed before the         (size)
                 finish
+r21   2133b1d   one make signoff from a fresh   GDS,       +51.6     0         +4.8      0         0       16,576 um2  150,367
+                clone: FRAME_ERROR clear acts   sign-off   (sign-    (sign-    (sign-              (deck)
+                on one clk edge                 OPEN       off)      off)      off)
+                                                (size)
 ====  ========  ==============================  =========  ========  ========  ========  ========  ======  ==========  =======
 
-The whole sign-off run of record is r20's (``r20_chain_ends.rst``,
-``signoff.csv``), one ``make signoff`` from a fresh clone of 0752f1f into
-an empty folder, with every scan chain beginning and ending on an ungated
-flop and the slew swaps of the finish stage listed in a session of their
-own. It ended SIGNOFF OPEN with 27 checks passed and none failing: size
-open as listed. Before it, r18 (``r18_scan_split.rst``), one ``make
+The whole sign-off run of record is r21's (``r21_frame_clear.rst``,
+``signoff.csv``), one ``make signoff`` from a fresh clone of 2133b1d into
+an empty folder, whose ingest clears ``FRAME_ERROR`` on one ``clk`` edge
+only. It ended SIGNOFF OPEN with 27 checks passed and none failing: size
+open as listed. Before it, r20 (``r20_chain_ends.rst``), one ``make
+signoff`` from a fresh clone of 0752f1f, with every scan chain beginning
+and ending on an ungated flop and the slew swaps of the finish stage listed
+in a session of their own, ended the same way. Before them, r18 (``r18_scan_split.rst``), one ``make
 signoff`` from a fresh clone of 1600632 with the scan chains split 14 and
 2 and the limits planning 50,000 cells, ended SIGNOFF FAIL with 25 checks
 passed: size open as listed, the port skew of two ``clk`` port registers
@@ -121,7 +127,7 @@ Records: ``r01_first_placement.rst``, ``r02_delay_mapping.rst``,
 ``r12_hold_margin.rst``, ``r13_fresh_clone.rst``,
 ``r14_fresh_clone.rst``, ``r15_hold_cells.rst``, ``r16_port_hold.rst``,
 ``r17_fresh_clone.rst``, ``r18_scan_split.rst`` (r18 and r19),
-``r20_chain_ends.rst``.
+``r20_chain_ends.rst``, ``r21_frame_clear.rst``.
 r15 cut the hold cells from r14's 12,876 to 5,595 and ended SIGNOFF FAIL
 on one capacitance miss, with setup +0.6 ps at SS on the feature-bus
 inputs, whose nets had taken the weak hold buffers; r16 gives those ends
@@ -132,6 +138,6 @@ output-slot flags, one slew and seven capacitance misses, and pending rows
 of r05 that no longer fail; it was not recorded. The DRC column of r05 to
 r09 is the router's own count after its last pass, and their timing is
 extracted (r07 to r09 before their ECO), with the global-route figures in
-brackets. The r10 to r12, r14, r15, r17, r18 and r20 rows give sign-off's figures, their DRC count that of
+brackets. The r10 to r12, r14, r15, r17, r18, r20 and r21 rows give sign-off's figures, their DRC count that of
 the deck on 160 of the die's 800 windows. Cell area is that of
 synthesis. Cells are counted at the last stage reached, taps left out.
